@@ -1,0 +1,325 @@
+=====================================
+Acklins-DCE specification
+=====================================
+
+1. Design
+=========
+
+Acklins-DCE is the handler DMA and put command engine of one NIC cluster. Eight handler cores write
+64-bit commands (host-write, remote-put, get) into their own queues. The engine checks each command
+against its handler's outstanding commands and against a table of 128 windows, cuts it into burst
+descriptors for the host DMA and network transmit fabrics, tracks it until its completion returns
+and posts message events back to the handler. It is one flat ASAP7 block (top module ``dce``) at
+1.0 GHz, with about 50,000 cells and 14 SRAMs. The chip places four copies, one per cluster.
+
+A command flows north to south. It enters a handler lane on the north edge, is queued in the lane's
+SRAM, is checked against the lane's ordering tracker, wins the round-robin arbiter, reads its window,
+is cut into bursts by the splitter and leaves on the south edge. Completions enter on the south edge,
+are looked up in the scoreboard, and free tracker entries and update message counters in the lanes.
+Ports, registers and word formats are specified in the interface document.
+
+2. Units
+========
+
+The RTL has one module per file. The units and their clock groups are listed in the table below.
+
+================== ====== ================================================================ ===========
+Unit               Copies Contents                                                         Group
+================== ====== ================================================================ ===========
+``dce_lane``       8      input register, queue SRAM, next and head registers, tracker,    ``i mod 4``
+                          overlap and fence check, four message counters, event register
+``dce_arbiter``    1      round-robin over eight requests, head bus register               1
+``dce_window``     1      two single-port SRAMs, APB table slot, checks, address add       1
+``dce_splitter``   1      burst cutting, port choice, tag request                          2
+``dce_egress``     2      output register and two-entry skid buffer per port               2
+``dce_scoreboard`` 1      four 1R1W SRAMs, tag ring and live bits per port, free broadcast 3
+``dce_apb``        1      APB slave and pclk registers                                     pclk mux
+``dce_registers``  1      core registers, handshake to the pclk side                       0
+``dce_mbist``      1      BIST sequencer and LFSR; a collar with MISR beside each SRAM     0
+================== ====== ================================================================ ===========
+
+``TRACKER_ENTRIES`` (default 8, legal 6 to 12) sets the outstanding commands per handler. It is set
+once from the first synthesis to come nearest 50,000 cells, and never below 6 (section 5).
+
+3. Pipeline and latency
+=======================
+
+Cycle 0 is the clock edge that samples a command beat. The first descriptor is valid at the egress
+pins after edge 8, against a limit of 10 cycles, on an uncontended path. The stages are given in the
+table below.
+
+===== ==================================================================================
+Edge  Stage
+===== ==================================================================================
+1     lane input register; an empty queue bypasses the SRAM into the next register
+2     next register checked against the tracker and the head, result registered
+3     head requests, arbiter grants, lane inserts the entry into its tracker
+4     granted command registered on the head bus near the window stage
+5     window SRAM read
+6     window checks and 48-bit address add
+7     first burst cut, tag allocated, scoreboard entry written
+8     egress output register drives ``dma_valid`` or ``ntx_valid``
+===== ==================================================================================
+
+The count is 1 cycle per stage with no stage skipped, so the margin is 2 cycles. A busy queue adds
+its SRAM read, and contention adds arbitration cycles. Neither counts against the uncontended limit.
+
+4. Ordering
+===========
+
+Each lane holds the tracker entries of its own handler. An entry is allocated at grant and freed by
+the command's completion or by a window reject. A head is granted only if an entry is free, it
+overlaps no valid entry, and, for a fence, no entry is valid. Two commands overlap when they name the
+same window and their target ranges intersect, or when their scratchpad ranges intersect in any
+window. Ranges are compared with their carry bit, and the window stage rejects a scratchpad range
+past 16 KB, so no range wraps. The check of the next command compares against every valid entry and
+the current head, because the head is always inserted before the next command can be granted. A
+freed entry is seen one cycle later. Up to three frees per cycle (two completions and one reject)
+are all taken.
+
+Windows that map the same memory are not ordered against each other. Software must fence between
+them.
+
+5. Throughput
+=============
+
+The sustained rate is one descriptor per cycle across both ports. The arbiter grants once per cycle,
+a lane can be granted on consecutive cycles and the window SRAMs serve one lookup per cycle. An APB
+window access takes one lookup slot. A stalled egress port stalls the splitter for both ports.
+
+A tracker entry is held from grant until its completion, at least 10 cycles plus the fabric's
+completion latency F. With single-burst commands from all eight handlers the rate is therefore at
+most 8 x ``TRACKER_ENTRIES`` / (10 + F) descriptors per cycle. The rate is specified for F up to 32
+cycles, the fabric model of the workload run. The bound for each legal setting is given in the
+table below.
+
+=================== ===================== ====================== ==================
+``TRACKER_ENTRIES`` Bound at F = 32       Largest F at full rate Meets F = 32
+=================== ===================== ====================== ==================
+5 (not legal)       40 / 42 = 0.95        30                     no
+6                   48 / 42 = 1.14        38                     yes
+8                   64 / 42 = 1.52        54                     yes
+12                  96 / 42 = 2.29        86                     yes
+=================== ===================== ====================== ==================
+
+``TRACKER_ENTRIES`` must therefore be at least 6 whatever the area allows. One handler alone is
+limited to ``TRACKER_ENTRIES`` single-burst commands per completion loop. At most 8 x
+``TRACKER_ENTRIES`` tags are live, so each port's 256-tag ring always holds a free tag.
+
+6. Memories
+===========
+
+The block holds 14 SRAMs, each behind a wrapper and a BIST collar, as the table below shows.
+
+========= ======================= ============= ========================================= ========================
+Instances Macro                   Size (um)     Use                                       Place
+========= ======================= ============= ========================================= ========================
+8         ``fakeregfile_128x64``  8.36 x 33.6   command queue of lane ``i``               north edge, above lane
+2         ``fakeram7_128x64``     16.72 x 21.6  window table, words 0 and 1               south centre
+4         ``fakeregfile_128x64``  8.36 x 33.6   scoreboard, banks 0 and 1 of each port    south, by their port
+========= ======================= ============= ========================================= ========================
+
+Both clocks of a 1R1W macro are tied to its group clock. Write masks are tied to all ones. In
+``test_mode`` every SRAM enable is forced inactive, so the SRAMs draw no current in shift. Every
+macro stands in R0 or MY with its pin edge facing its logic, and the macros block M1 to M4 only.
+
+The SRAM views ask 50 ps of setup and hold on every input at every corner, on about 1,900 inputs.
+The SRAM clock pins are taken from their tree about 40 ps ahead of the registers that drive them,
+which covers most of the hold requirement at the FF corner, and delay cells rather than buffer
+chains fix the rest. The 40 ps come out of the setup budget of the SRAM input paths and are given
+back on the read side. Hold buffers, the SRAM input delay cells included, must stay under 8% of
+cell area.
+
+7. Floorplan
+============
+
+The die is a 4:1 strip. The core area follows from the 54% starting utilization, counted as
+standard cells plus macros over the core. The derivation is given in the table below. The cell area
+is the plan's estimate and stays an estimate until the first synthesis replaces it.
+
+=================================== =====================================================
+Quantity                            Value
+=================================== =====================================================
+12 ``fakeregfile_128x64``           12 x 8.36 x 33.6 = 3,371 um2
+2 ``fakeram7_128x64``               2 x 16.72 x 21.6 = 722 um2
+Macros                              4,093 um2
+Standard cells (estimate)           about 7,500 um2
+Core at 54%                         (7,500 + 4,093) / 0.54 = about 21,500 um2
+Core outline at 4:1 (estimate)      about 293 x 73 um
+=================================== =====================================================
+
+The eight lanes sit side by side along the north edge at a pitch of one eighth of the width, each
+queue SRAM against the north edge with its pins above it. The arbiter and window stage sit at the
+centre, the splitter below them, the host DMA egress and its scoreboard pair south-west of centre
+and the network ones south-east. APB and test pins are on the west edge. The head bus, the free
+broadcast and the BIST bus run east to west in the middle band and over the SRAMs on M6. Hold
+buffers for shift and the egress buses compete for the middle band, so chains are stitched with
+few scan hops across it.
+
+Signals route on M1 to M7. Standard cells use the M1 and M2 rails, straps run on M5 and M6, M7 is
+the lowest mesh layer, and M8 and M9 carry the grid from a bump array at 50 um pitch. The bumps lie
+in rows at half the die height plus and minus 25 um, with VDD and VSS alternating and a 16 um pad
+each.
+
+8. Power
+========
+
+Functional static IR drop must stay under 3% per rail at 1.25 times peak load. Peak load has every
+queue busy with single-burst commands, completions every cycle, each 1R1W SRAM at 1.5 mW and each
+single-port SRAM at 2.5 mW (both estimates). Static drop is linear in current, so the limit at peak
+load is 3% / 1.25 = 2.4%, and sign-off checks 2.4% at peak. The kit's SRAM views carry placeholder
+power tables, so the flow gives sign-off a run-time copy of each view without its internal power
+groups, and each SRAM counts its estimate alone. IR figures that rest on those estimates are
+estimates.
+
+Shift static IR drop must stay under 3% per rail with half the largest group's scan cells toggling
+and that edge's charge spread over its 2.5 ns slot. In a chip hierarchy the limit is shared with
+the chip grid, because the drops add.
+
+9. Clocking
+===========
+
+The clocks are given in the table below.
+
+=============================== ============================ ===================== ===========
+Clock                           Period                       Waveform (ns)         Modes
+=============================== ============================ ===================== ===========
+``clk``                         1.0 ns                       0, 0.5                func, mbist
+``pclk``                        10 ns, asynchronous to clk   0, 5                  func, mbist
+``scan_clk0`` to ``scan_clk3``  10 ns                        2.5g, 2.5g + 1.25     shift
+=============================== ============================ ===================== ===========
+
+The shift waveforms of the four groups are given in the table below. Each group's rising and falling
+edges fall inside its own 2.5 ns slot, so no two groups share an edge. The package and grid are sized
+for functional current, not for a full-chip shift edge.
+
+======== ========= ========== ===========
+Group    Rise (ns) Fall (ns)  Slot (ns)
+======== ========= ========== ===========
+0        0.00      1.25       0.0 to 2.5
+1        2.50      3.75       2.5 to 5.0
+2        5.00      6.25       5.0 to 7.5
+3        7.50      8.75       7.5 to 10.0
+======== ========= ========== ===========
+
+Each core group has a ``dce_clock_mux`` that selects ``clk`` or ``scan_clk[g]`` on ``test_mode``,
+and the pclk domain has one that selects ``pclk`` or ``scan_clk0``. Lane ``i`` is in group ``i mod 4``.
+The arbiter and window stage are in group 1, the splitter and egress in group 2, the scoreboard in
+group 3, and the core registers and BIST sequencer in group 0. Each collar follows its SRAM's group.
+The four core muxes sit beside the ``clk`` pin and each drives its own tree. The flow balances the
+four insertion delays to within 20 ps.
+
+The port budgets are derived in the table below from the 1.0 ns period, the 30 ps setup uncertainty
+and the external delay at each edge.
+
+============================= ============ ================== ===============================
+Ports                         External     Internal budget    Note
+============================= ============ ================== ===============================
+north (``cmd_*``, ``evt_*``)   400 ps       570 ps             1000 - 400 - 30
+south (``dma_*``, ``ntx_*``)   500 ps       470 ps             1000 - 500 - 30
+``dma_ready``, ``ntx_ready``   500 ps       about 430 ps       after setup of the enabled flops
+APB                           4 ns         5.97 ns            10 - 4 - 0.03
+============================= ============ ================== ===============================
+
+Every port is registered at the pin except ``dma_ready`` and ``ntx_ready``, which drive the enables of
+the egress output register and skid buffer directly. A registered ready would drop or repeat a
+descriptor.
+
+10. Resets
+==========
+
+Each domain has one reset pin (``rst_n`` for the core, ``presetn`` for APB). ``dce_reset_sync``
+synchronizes each pin on both assertion and release with two flops in its own domain, and every flop
+resets synchronously from the registered reset. In ``test_mode`` the synchronizer output is the pin
+itself. The port gates (``cmd_ready``, ``dma_valid``, ``ntx_valid``, ``evt_valid`` and ``apb_ready``)
+are the pin flop ANDed with the registered inverse reset of their domain. A port is therefore idle
+from the first edge at which its domain is seen in reset until the first edge after the domain
+leaves reset, and no port accepts a transfer while the logic behind it is in reset. A beat
+transferred on the edge at which reset is first seen is discarded with the rest of the queue.
+
+A core reset alone empties the queues, next and head registers, trackers, arbiter, window and
+splitter stages, egress buffers, scoreboard live bits, message counters and marker flags. It stops
+BIST, clears the engine enable bit and clears the error log. It leaves the window SRAM contents and
+every pclk register. While the core domain is in reset, every ``cmd_ready``, ``dma_valid``,
+``ntx_valid`` and ``evt_valid`` is low, completions are ignored, and an APB access to a core
+register ends with ``apb_slverr`` (reads return 0). An access whose request was pending during the
+core reset ends with ``apb_slverr`` and is never performed twice. After the reset the core side
+accepts a new request only after it has seen the synchronized request low. Completions owed from
+before the reset are for tags that are no longer live, so they are dropped and counted as stale.
+
+An APB reset alone clears the pclk registers (``WIN_INDEX``, ``WIN_DATA0`` to ``WIN_DATA3``) and
+abandons any handshake in progress. ``apb_ready`` is low while the pclk domain is in reset. The
+handshake is four-phase, so the core side returns to idle. Traffic through the engine goes on
+unaffected, and the core registers keep their values. Whether an abandoned access to a core register
+was performed is not reported, so software reads the register back after the reset.
+
+11. Engine enable and BIST
+==========================
+
+``CONTROL`` bit 0 enables the engine. It is 0 after a core reset and is cleared when BIST starts.
+While it is 0 every ``cmd_ready`` is low, queued commands still drain, and completions of live tags
+are processed normally. Only a completion whose tag is not live is dropped and counted. Software
+drains the fabrics, loads the window table and then sets the bit.
+
+BIST runs at speed on ``clk`` on all 14 SRAMs in parallel. It starts only if the enable bit is 0 and
+the engine is idle: every lane's input, queue, next and head empty, trackers empty, arbiter bus,
+window, splitter and egress empty, and no live tag. Otherwise the start is refused and nothing else
+changes. The background is a 64-bit Fibonacci LFSR with polynomial x^64 + x^63 + x^61 + x^60 + 1
+and seed ``64'h0123_4567_89AB_CDEF``. Over addresses 0 to 127 in ascending order, pass 1 writes the
+LFSR word, pass 2 reads and checks it and writes its complement, and pass 3 reads and checks the
+complement. Each collar compacts the 256 read words in a 64-bit Galois MISR cleared at start, with
+next = {sig[62:0], 0} xor (sig[63] ? ``64'hB000_0000_0000_0001`` : 0) xor data. The fault-free
+signature of every SRAM is ``64'hCD1C_91CD_08D5_9C0D``. BIST overwrites the window table, which
+software reloads afterwards.
+
+12. Decisions of the second review
+==================================
+
+A second review of the plan fixed the five decisions in the table below. They are part of this
+specification.
+
+=== ============================== ===================================================================
+No  Subject                        Decision
+=== ============================== ===================================================================
+1   end-of-message marker          Opcode 3 is a marker for the counter in bits 60:59. It is consumed
+                                   in the lane input register and is never queued, granted or counted.
+                                   It sets the counter's marker flag. The counter posts its event in
+                                   the cycle after the first edge at which the flag is set and the
+                                   count is zero. The event clears the marker and error flags. Without
+                                   a marker no event is posted.
+2   completions while disabled     With the enable bit at 0, completions of live tags are processed
+                                   normally. Only a completion of a tag that is not live is dropped and
+                                   counted.
+3   reset assertion synchronized   Each reset is synchronized on assertion and release, and the port
+                                   gates use the registered reset (section 10).
+4   skip-live tag allocation       Each port allocates the first free tag at or after its ring pointer,
+                                   selected one cycle ahead. A slow completion holds only its own tag.
+5   APB handshake after core reset The core side needs the synchronized request low before it accepts
+                                   a new request. A request pending during the core reset ends with
+                                   ``apb_slverr``.
+=== ============================== ===================================================================
+
+13. Protocol models
+===================
+
+The ordering and completion protocol is model-checked in Murphi. ``make model`` runs both models
+with rumur outside CI. The models are listed in the table below.
+
+===================== ===================================================================================
+Model                 Scope and checks
+===================== ===================================================================================
+``model/tracker.m``   The lane tracker pipeline cycle by cycle, at one handler with three entries, two
+                      windows and two scratchpad ranges, so that two completions and a reject free
+                      entries in one cycle. It has the next and head registers, the tracker and the
+                      one-cycle-late free, with only the stalls and bypasses stated here. It checks that
+                      no two overlapping commands of a handler are outstanding, that a fence is granted
+                      only with its handler idle, and that nothing deadlocks while completions arrive.
+``model/messages.m``  The command, completion, marker and event messages with tag allocation and live
+                      bits, including a core reset with completions still owed. A message that a state
+                      does not expect is an error. It checks that every command completes exactly once,
+                      that no completion frees a reissued tag, that each marker yields exactly one event
+                      after its count reaches zero, and that nothing deadlocks.
+===================== ===================================================================================
+
+Findings. The results of the model runs, what each model leaves out, and the decisions that their
+writing required are recorded in this paragraph when the runs are complete.
