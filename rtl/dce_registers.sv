@@ -1,0 +1,285 @@
+// ============================================================================
+// dce_registers.sv : core-side registers and APB handshake
+// ============================================================================
+
+module dce_registers (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              request,
+  input  logic              request_write,
+  input  logic [11:0]       request_address,
+  input  logic [31:0]       request_wdata,
+  input  logic [6:0]        request_index,
+  input  logic [63:0]       window_word0,
+  input  logic [63:0]       window_word1,
+  output logic              acknowledge,
+  output logic [31:0]       response_rdata,
+  output logic              response_error,
+  output logic              response_window,
+  output logic [63:0]       response_word0,
+  output logic [63:0]       response_word1,
+
+  output logic              enable,
+  input  logic              engine_idle,
+
+  output logic              table_request,
+  output logic              table_write,
+  output logic [6:0]        table_index,
+  output logic [63:0]       table_word0,
+  output logic [63:0]       table_word1,
+  input  logic              table_done,
+  input  logic [63:0]       table_read_word0,
+  input  logic [63:0]       table_read_word1,
+
+  output logic              bist_start,
+  input  logic              bist_running,
+  input  logic              bist_done,
+  input  logic [13:0]       bist_pass,
+  input  logic [13:0][63:0] bist_signature,
+
+  input  logic [1:0]        stale_valid,
+  input  logic              reject_valid,
+  input  logic [2:0]        reject_cause,
+  input  logic [2:0]        reject_handler,
+  input  logic [6:0]        reject_window
+);
+
+  // --------------------------------------------------------------------------
+  // Address map
+  // --------------------------------------------------------------------------
+  localparam logic [11:0] ADDRESS_CONTROL      = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS       = 12'h008;
+  localparam logic [11:0] ADDRESS_WIN_COMMAND  = 12'h024;
+  localparam logic [11:0] ADDRESS_BIST_CONTROL = 12'h040;
+  localparam logic [11:0] ADDRESS_BIST_STATUS  = 12'h044;
+  localparam logic [11:0] ADDRESS_STALE_COUNT  = 12'h100;
+  localparam logic [11:0] ADDRESS_REJECT_COUNT = 12'h104;
+  localparam logic [11:0] ADDRESS_LAST_REJECT  = 12'h108;
+
+  typedef enum logic [1:0] {
+    WAIT_LOW,
+    IDLE,
+    TABLE,
+    RELEASE
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic [1:0]  settle_count;
+  logic        bist_refused;
+  logic [15:0] stale_count;
+  logic [15:0] reject_count;
+  logic [12:0] last_reject;
+  logic        signature_hit;
+  logic [3:0]  signature_index;
+  logic [63:0] signature_word;
+  logic [31:0] read_value;
+  logic        read_error;
+  logic        write_error;
+  logic        register_write;
+  logic [1:0]  stale_total;
+  logic [16:0] stale_sum;
+
+  // --------------------------------------------------------------------------
+  // Request crossing
+  // --------------------------------------------------------------------------
+  dce_sync u_request_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read decode
+  // --------------------------------------------------------------------------
+  assign signature_hit   = (request_address[11:7] == 5'b00001) && (request_address[6:3] < 4'd14) && (request_address[1:0] == 2'b00);
+  assign signature_index = request_address[6:3];
+  assign signature_word  = bist_signature[signature_index];
+
+  always_comb begin
+    read_value  = 32'd0;
+    read_error  = 1'b0;
+    write_error = 1'b1;
+    if (signature_hit) begin
+      read_value = request_address[2] ? signature_word[63:32] : signature_word[31:0];
+    end else begin
+      case (request_address)
+        ADDRESS_CONTROL: begin
+          read_value  = {31'd0, enable};
+          write_error = 1'b0;
+        end
+        ADDRESS_STATUS: begin
+          read_value = {30'd0, engine_idle, enable};
+        end
+        ADDRESS_WIN_COMMAND: begin
+          write_error = (request_wdata != 32'd1) && (request_wdata != 32'd2);
+        end
+        ADDRESS_BIST_CONTROL: begin
+          write_error = 1'b0;
+        end
+        ADDRESS_BIST_STATUS: begin
+          read_value = {13'd0, bist_refused, bist_running, bist_done, 2'd0, bist_pass};
+        end
+        ADDRESS_STALE_COUNT: begin
+          read_value  = {16'd0, stale_count};
+          write_error = 1'b0;
+        end
+        ADDRESS_REJECT_COUNT: begin
+          read_value  = {16'd0, reject_count};
+          write_error = 1'b0;
+        end
+        ADDRESS_LAST_REJECT: begin
+          read_value = {17'd0, last_reject[12:6], 1'b0, last_reject[5:3], 1'b0, last_reject[2:0]};
+        end
+        default: begin
+          read_error = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Handshake and register writes
+  // --------------------------------------------------------------------------
+  // A request still high after a core reset was pending across it; it is answered
+  // with an error and not performed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state           <= WAIT_LOW;
+      settle_count    <= 2'd0;
+      acknowledge     <= 1'b0;
+      response_rdata  <= 32'd0;
+      response_error  <= 1'b0;
+      response_window <= 1'b0;
+      response_word0  <= 64'd0;
+      response_word1  <= 64'd0;
+      enable          <= 1'b0;
+      table_request   <= 1'b0;
+      table_write     <= 1'b0;
+      table_index     <= 7'd0;
+      table_word0     <= 64'd0;
+      table_word1     <= 64'd0;
+      bist_start      <= 1'b0;
+      bist_refused    <= 1'b0;
+    end else begin
+      table_request <= 1'b0;
+      bist_start    <= 1'b0;
+
+      case (state)
+        // Synchronizer refill
+        // Its flops restart at zero with the core reset, so the request is judged only
+        // once they have sampled the pin for two edges.
+        WAIT_LOW: begin
+          if (settle_count != 2'd2) begin
+            settle_count <= settle_count + 2'd1;
+          end else if (request_sync) begin
+            state          <= RELEASE;
+            acknowledge    <= 1'b1;
+            response_rdata <= 32'd0;
+            response_error <= 1'b1;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          if (request_sync) begin
+            response_window <= 1'b0;
+            response_rdata  <= 32'd0;
+            if (!request_write) begin
+              state          <= RELEASE;
+              acknowledge    <= 1'b1;
+              response_rdata <= read_value;
+              response_error <= read_error;
+            end else if (write_error) begin
+              state          <= RELEASE;
+              acknowledge    <= 1'b1;
+              response_error <= 1'b1;
+            end else if (request_address == ADDRESS_WIN_COMMAND) begin
+              state         <= TABLE;
+              table_request <= 1'b1;
+              table_write   <= (request_wdata == 32'd1);
+              table_index   <= request_index;
+              table_word0   <= window_word0;
+              table_word1   <= window_word1;
+            end else begin
+              state          <= RELEASE;
+              acknowledge    <= 1'b1;
+              response_error <= 1'b0;
+              if (request_address == ADDRESS_CONTROL) begin
+                enable <= request_wdata[0];
+              end
+              if (request_address == ADDRESS_BIST_CONTROL && request_wdata[0]) begin
+                if (!enable && engine_idle && !bist_running) begin
+                  bist_start   <= 1'b1;
+                  bist_refused <= 1'b0;
+                  enable       <= 1'b0;
+                end else begin
+                  bist_refused <= 1'b1;
+                end
+              end
+            end
+          end
+        end
+
+        TABLE: begin
+          if (table_done) begin
+            state           <= RELEASE;
+            acknowledge     <= 1'b1;
+            response_error  <= 1'b0;
+            response_window <= !table_write;
+            response_word0  <= table_read_word0;
+            response_word1  <= table_read_word1;
+          end
+        end
+
+        RELEASE: begin
+          if (!request_sync) begin
+            state       <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Error log
+  // --------------------------------------------------------------------------
+  assign register_write = (state == IDLE) && request_sync && request_write && !write_error;
+  assign stale_total    = {1'b0, stale_valid[0]} + {1'b0, stale_valid[1]};
+  assign stale_sum      = {1'b0, stale_count} + {15'd0, stale_total};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_count  <= 16'd0;
+      reject_count <= 16'd0;
+      last_reject  <= 13'd0;
+    end else begin
+      if (register_write && request_address == ADDRESS_STALE_COUNT) begin
+        stale_count <= 16'd0;
+      end else if (stale_sum[16]) begin
+        stale_count <= 16'hFFFF;
+      end else begin
+        stale_count <= stale_sum[15:0];
+      end
+
+      if (register_write && request_address == ADDRESS_REJECT_COUNT) begin
+        reject_count <= 16'd0;
+      end else if (reject_valid && reject_count != 16'hFFFF) begin
+        reject_count <= reject_count + 16'd1;
+      end
+
+      if (reject_valid) begin
+        last_reject <= {reject_window, reject_handler, reject_cause};
+      end
+    end
+  end
+
+endmodule

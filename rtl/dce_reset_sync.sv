@@ -1,0 +1,24 @@
+// ============================================================================
+// dce_reset_sync.sv : reset synchronizer for assertion and release
+// ============================================================================
+
+module dce_reset_sync (
+  input  logic clk,
+  input  logic reset_n_pin,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic stage_first;
+  logic stage_second;
+
+  // Pin level shifted in
+  // The low level is sampled like data, so assertion is also seen two edges later.
+  always_ff @(posedge clk) begin
+    stage_first  <= ~reset_n_pin;
+    stage_second <= stage_first;
+  end
+
+  assign reset = test_mode ? ~reset_n_pin : stage_second;
+
+endmodule

@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeram7_128x64.sv : behavioural model of the single-port macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:127];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  // Write or synchronous read
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= sram_fault_pkg::apply(path, int'(addr_in), memory[addr_in]);
+    end
+  end
+
+endmodule
