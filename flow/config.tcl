@@ -1,0 +1,71 @@
+# ============================================================================
+# config.tcl : flow settings by stage
+# ============================================================================
+
+set root       [file normalize [file join [file dirname [info script]] ..]]
+set build      [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build/dce"}]
+set kit        [expr {[info exists ::env(KIT)] ? $::env(KIT) : "$root/build/kit"}]
+set platform   /opt/orfs/flow/platforms/asap7
+set threads    [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+set vt_flavours    {L R SL}
+set vt_names       {LVT RVT SLVT}
+set slow_libs      {}
+foreach vt $vt_names {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $kit/lib/asap7sc7p5t_${group}_${vt}_SS_*.lib]
+  }
+  lappend slow_libs $kit/lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs     [list $kit/lib/fakeregfile_128x64.lib $kit/lib/fakeram7_128x64.lib]
+set tech_lef       $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs     [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_128x64.lef]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, so every flop must come out as DFFHQN.
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set macros         {fakeregfile_128x64 fakeram7_128x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization    0.54
+set aspect         4.0
+set core_margin    2.16
+set site           asap7sc7p5t
+set macro_halo     2.0
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set min_layer      M2
+set max_layer      M7
+set pin_layer_h    M4
+set pin_layer_v    M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set bump_pitch     50.0
+set pad_size       16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_cell      SDFHx1_ASAP7_75t_R
+set tie_low_cell   TIELOx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density  0.62
+set slew_margin    20
+set cap_margin     20
+set setup_margin   0.0
+set hold_margin    0.0

@@ -1,0 +1,165 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+set utilization_target $utilization
+
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/place.odb"}]
+read_db $odb_file
+
+set db       [ord::get_db]
+set block    [ord::get_db_block]
+set dbu      [$block getDefUnits]
+set core     [$block getCoreArea]
+set die      [$block getDieArea]
+set failures 0
+
+proc fail {text} {
+  incr ::failures
+  puts "FAIL $text"
+}
+
+proc master_area {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization as at floorplan
+# ----------------------------------------------------------------------------
+# Scan flops count at the size of the DFFHQNx1 they replaced, which gives back the floorplan figure.
+set used 0.0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {^SDFHx1_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+    incr scan_flops
+    set master [$db findMaster DFFHQNx1_ASAP7_75t_$flavour]
+  }
+  set used [expr {$used + [master_area $master]}]
+}
+set core_area   [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization_pct   %.2f" $utilization]
+if {abs($utilization - 100 * $::utilization_target) > 1.0} {
+  fail [format "utilization %.2f%% is not within a point of %.0f%%" $utilization [expr {100 * $::utilization_target}]]
+}
+set shape [expr {double([$core dx]) / [$core dy]}]
+puts [format "core_aspect       %.2f" $shape]
+if {abs($shape - $aspect) > 0.1} { fail [format "core aspect %.2f is not %.1f" $shape $aspect] }
+
+# ----------------------------------------------------------------------------
+# Macros, orientation and keep-outs
+# ----------------------------------------------------------------------------
+set halo   [expr {round($macro_halo * $dbu)}]
+set grid   [expr {[[$db getTech] getManufacturingGrid]}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} { fail "$name stands [$inst getOrient], not R0 or MY" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { fail "$name is off the manufacturing grid" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
+
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set keep [$blockage getBBox]
+    if {[$keep xMin] <= [$box xMin] - $halo && [$keep yMin] <= [$box yMin] - $halo &&
+        [$keep xMax] >= [$box xMax] + $halo && [$keep yMax] >= [$box yMax] + $halo} { set covered 1 }
+  }
+  if {!$covered} { fail "$name has no keep-out of $macro_halo um" }
+}
+puts [format "macros            %d" [llength $macros]]
+if {[llength $macros] != 14} { fail "[llength $macros] macros, not 14" }
+
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set one [[lindex $macros $first] getBBox]
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set other [[lindex $macros $second] getBBox]
+    if {[$one xMin] < [$other xMax] + $halo && [$other xMin] < [$one xMax] + $halo &&
+        [$one yMin] < [$other yMax] + $halo && [$other yMin] < [$one yMax] + $halo} {
+      fail "[[lindex $macros $first] getName] and [[lindex $macros $second] getName] overlap with their halos"
+    }
+  }
+}
+
+# Placed cells stay out of the keep-outs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+      fail "[$inst getName] lies in the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+proc side_of {box} {
+  set die $::die
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+
+set sides {
+  {^cmd_}                      north
+  {^evt_}                      north
+  {^(clk|rst_n)$}              north
+  {^dma_}                      south
+  {^ntx_}                      south
+  {^apb_}                      west
+  {^(pclk|presetn)$}           west
+  {^(test_mode|scan_)}         west
+}
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set found ""
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set found [side_of $box]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set layer [[$box getTechLayer] getRoutingLevel]
+    }
+  }
+  if {$found eq ""} { fail "$name has no pin"; continue }
+  if {$layer > [[[$db getTech] findLayer $max_layer] getRoutingLevel]} { fail "$name is above $max_layer" }
+  foreach {pattern side} $sides {
+    if {[regexp $pattern $name]} {
+      if {$found ne $side} { fail "$name is on the $found edge, not $side" }
+      break
+    }
+  }
+  if {[string match dma_* $name] && $x > $centre} { fail "$name is in the east half" }
+  if {[string match ntx_* $name] && $x < $centre} { fail "$name is in the west half" }
+  if {[regexp {^cmd_data\[(\d+)\]$} $name -> bit]} {
+    set lane [expr {$bit / 64}]
+    set from [expr {[$core xMin] + $lane * [$core dx] / 8}]
+    if {$x < $from || $x > $from + [$core dx] / 8} { fail "$name is not above lane $lane" }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers and scan
+# ----------------------------------------------------------------------------
+if {$min_layer ne "M2" || $max_layer ne "M7"} { fail "signal layers are $min_layer to $max_layer, not M2 to M7" }
+puts [format "scan_flops        %d" $scan_flops]
+foreach inst [$block getInsts] {
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} { fail "[$inst getName] has no scan flop" }
+}
+
+puts [format "failures          %d" $failures]
+if {$failures > 0} { exit 1 }
