@@ -36,12 +36,14 @@
       "sim/sram_fault_pkg.sv",
       "sim/fakeregfile_128x64.sv",
       "sim/fakeram7_128x64.sv",
+      "tb/dce_model.sv",
       "tb/dce_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=latency"]
+    "plusargs": ["+test=latency", "+test=workload", "+test=ordering", "+test=bursts", "+test=rejects",
+                 "+test=resets", "+test=bist", "+test=window", "+test=tagwrap"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dce_model.sv",

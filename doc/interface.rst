@@ -153,10 +153,11 @@ error if the status is not 0. A completion of a tag that is not live is dropped 
 
 Each handler has four 8-bit counters. A counter is incremented when its port accepts a command
 (opcode 0 to 2) that names it, and decremented when that command completes or is rejected. Its error
-flag is set when such a command ends in error. A marker sets the counter's marker flag. The counter
-posts an event in the cycle after the first edge at which the marker flag is set and the count is
-zero: ``evt_valid[i]`` is high for that one cycle with ``evt_done[4i+k]`` for counter ``k`` and
-``evt_error[4i+k]`` equal to its error flag. The event clears the marker and error flags. Several
+flag is set when such a command ends in error. A marker sets the counter's marker flag. Let edge e be
+the first edge after which the marker flag is set and the count is zero. The event register is
+loaded on edge e + 1, so ``evt_valid[i]`` is high for the one cycle after that edge with
+``evt_done[4i+k]`` for counter ``k`` and ``evt_error[4i+k]`` equal to its error flag. A command on
+the same counter that leaves the input register in the cycle after edge e holds the event back. The event clears the marker and error flags. Several
 counters of one handler can post in the same cycle. Without a marker no event is posted. Software
 reuses a counter only after its event.
 
@@ -245,8 +246,8 @@ full tracker                                    The head waits until an entry is
 tag ring                                        The first free tag at or after the ring pointer is taken. A free tag
                                                 always exists, because at most 8 x ``TRACKER_ENTRIES`` are live.
 egress stalled                                  The splitter stalls for both ports.
-marker with the count already zero              The event is posted in the cycle after the edge at which the marker
-                                                flag is set.
+marker with the count already zero              The event register is loaded on the edge after the one that sets the
+                                                marker flag.
 marker with commands outstanding                The event is posted when the count next reaches zero.
 command after a marker, before its event        Counted as usual. The event waits for the count to reach zero.
 counter overflow past 255                       Not possible. A counter counts at most the 128 queued commands, the

@@ -283,9 +283,9 @@ No  Subject                        Decision
 === ============================== ===================================================================
 1   end-of-message marker          Opcode 3 is a marker for the counter in bits 60:59. It is consumed
                                    in the lane input register and is never queued, granted or counted.
-                                   It sets the counter's marker flag. The counter posts its event in
-                                   the cycle after the first edge at which the flag is set and the
-                                   count is zero. The event clears the marker and error flags. Without
+                                   It sets the counter's marker flag. The counter's event register is
+                                   loaded on the edge after the first edge after which the flag is set
+                                   and the count is zero. The event clears the marker and error flags. Without
                                    a marker no event is posted.
 2   completions while disabled     With the enable bit at 0, completions of live tags are processed
                                    normally. Only a completion of a tag that is not live is dropped and
@@ -321,5 +321,34 @@ Model                 Scope and checks
                       after its count reaches zero, and that nothing deadlocks.
 ===================== ===================================================================================
 
-Findings. The results of the model runs, what each model leaves out, and the decisions that their
-writing required are recorded in this paragraph when the runs are complete.
+Findings. Both models pass at four threads, with the figures in the table below. In the tracker model a
+command names one window, one of two target cells and one of three scratchpad cells, and two of the
+fourteen command kinds are fences. Three scratchpad cells are needed, because every command has a
+scratchpad range and three entries can only be held together by three disjoint commands. The model
+leaves out the input register, queue and prefetch buffer, the counters, the other lanes, the window
+and fabric latency, longer ranges and the byte arithmetic of the compare, and it folds the two
+completion streams and the reject into one registered set of freed entries. A fence is checked
+against earlier commands only, as the command word defines it, so a later disjoint command is granted
+on the edge after the fence while the fence is still outstanding (fence on window 0 at offset 0, then
+a host-write on window 0 at offset 4096 with its own scratchpad range, both granted on consecutive
+cycles before the fence completes). Without the masking of the block mask by the valid bits the
+model stops in a deadlock, which shows that the progress check works. The messages model has one
+handler, one port, two counters, two tracker entries, a ring of four tags and up to two core resets,
+and takes each message as one step, so the lane, window, splitter and scoreboard latencies are left
+out. The drain rule is modelled as software setting the enable bit only with the fabric empty. With
+the rule removed the model finds a stale completion that frees a reissued tag: enable the engine,
+send a host-write on counter 0 (DMA tag 0), assert the core reset before its completion, set the
+enable bit again at once, send a second host-write on counter 0 (tag 0 again, because the ring
+restarts at 0), then return the completion of the first command. It frees the entry of the second
+command and decrements counter 0, and the true completion of the second command is counted stale.
+With the rule restored no error is found.
+
+The model runs are listed in the table below.
+
+===================== ================ ============== ====== =========================================
+Run                   States           Rules fired    Time   Result
+===================== ================ ============== ====== =========================================
+``model/tracker.m``   535,725          5,426,791      97 s   no error, both liveness properties hold
+``model/messages.m``  116,660          832,074        1 s    no error, liveness holds
+messages, no drain    4,685            15,641         0 s    stale completion frees a reissued tag
+===================== ================ ============== ====== =========================================

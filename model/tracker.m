@@ -1,37 +1,41 @@
 -- ============================================================================
 -- tracker.m : ordering tracker pipeline of one lane
 -- ============================================================================
--- Not modelled: the lane input register and queue SRAM (a command appears at
--- the queue output at any time), message counters and events, the arbiter's
--- other lanes (the grant is free to come or not), and the window stage and
--- fabric latency (an entry may be freed from the cycle after its grant, on
--- any of the three sources). Target ranges are subsets of two cells per
--- window, scratchpad ranges intervals of three cells, so that three
--- disjoint commands can be outstanding and freed in one cycle.
+-- One handler with three tracker entries, two windows of two target cells and
+-- three scratchpad cells. A command names one window, one target cell and
+-- one scratchpad cell, so three disjoint commands can be held and freed on
+-- one edge. Kinds 0 to 11 are all such commands, and kinds 12 and 13 are
+-- fences on the ranges of kinds 0 and 1. Left out: the input register, the
+-- queue SRAM and its prefetch buffer (a command may load into the next
+-- register on any edge it could), message counters and events, the other
+-- lanes (the grant may come or not whenever the head requests), the window
+-- stage and fabric latency (an entry may be freed on any edge after its
+-- grant), ranges of more than one cell, fences on other ranges and the byte
+-- arithmetic of the range compare. The two completion streams and the reject
+-- are folded into one registered set of freed entries, because the lane
+-- treats them alike and only one of them frees an entry.
 
 -- ============================================================================
 -- Sizes and types
 -- ============================================================================
 
 const
-  TARGET_CELLS  : 2;
-  PAD_CELLS     : 3;
-  SOURCES       : 3;
+  ENTRIES     : 3;
+  PAD_CELLS   : 3;
+  KINDS       : 14;
 
 type
-  Entry      : scalarset(3);
-  Window     : scalarset(2);
-  TargetCell : 0 .. TARGET_CELLS - 1;
+  Entry      : 0 .. ENTRIES - 1;
+  EntrySet   : 0 .. 7;
+  Kind       : 0 .. KINDS - 1;
+  Window     : 0 .. 1;
+  TargetCell : 0 .. 1;
   PadCell    : 0 .. PAD_CELLS - 1;
-  Source     : 0 .. SOURCES - 1;
-  Phase      : 0 .. SOURCES;
-  TargetMask : 1 .. 3;
-  PadMask    : 1 .. 7;
 
   Command : record
     window : Window;
-    target : array [TargetCell] of boolean;
-    pad    : array [PadCell] of boolean;
+    target : TargetCell;
+    pad    : PadCell;
     fence  : boolean;
   end;
 
@@ -40,9 +44,10 @@ type
     command : Command;
   end;
 
-  Free : record
-    valid : boolean;
-    entry : Entry;
+  Head : record
+    valid   : boolean;
+    command : Command;
+    mask    : array [Entry] of boolean;
   end;
 
 -- ============================================================================
@@ -50,276 +55,252 @@ type
 -- ============================================================================
 
 var
-  tracker       : array [Entry] of Slot;
-  head_valid    : boolean;
-  head          : Command;
-  next_valid    : boolean;
-  next          : Command;
-  free_bus      : array [Source] of Free;
+  next_slot  : Slot;
+  head       : Head;
+  tracker    : array [Entry] of Slot;
+  freeing    : array [Entry] of boolean;
+  request    : boolean;
+  head_entry : Entry;
 
-  -- fabric side: granted and completion not yet sent
-  owed          : array [Entry] of boolean;
-
-  -- completion choice for the coming edge, one source per phase
-  phase         : Phase;
-  pick          : array [Source] of Free;
+  -- granted, completion or reject not yet broadcast
+  owed       : array [Entry] of boolean;
 
 -- ============================================================================
--- Overlap and check
+-- Overlap
 -- ============================================================================
 
 function overlap(a : Command; b : Command) : boolean;
 begin
-  for c : PadCell do
-    if a.pad[c] & b.pad[c] then
-      return true;
-    endif;
-  endfor;
-  if a.window = b.window then
-    for c : TargetCell do
-      if a.target[c] & b.target[c] then
-        return true;
-      endif;
-    endfor;
-  endif;
-  return false;
+  return a.pad = b.pad | (a.window = b.window & a.target = b.target);
 end;
 
-function any_valid() : boolean;
+function make_command(k : Kind) : Command;
+var
+  c : Command;
 begin
-  for e : Entry do
-    if tracker[e].valid then
-      return true;
-    endif;
-  endfor;
-  return false;
+  c.window := k / 6 % 2;
+  c.target := k / 3 % 2;
+  c.pad := k % 3;
+  c.fence := k >= 12;
+  return c;
 end;
 
--- Compare against every valid entry, the head and, for a fence, emptiness.
--- An entry on the free bus is still valid here: frees are seen one cycle late.
-function next_passes() : boolean;
+function blocks(later : Command; earlier : Command) : boolean;
 begin
-  if !next_valid then
-    return false;
-  endif;
-  for e : Entry do
-    if tracker[e].valid & overlap(next, tracker[e].command) then
-      return false;
-    endif;
-  endfor;
-  if head_valid & overlap(next, head) then
-    return false;
-  endif;
-  if next.fence & (head_valid | any_valid()) then
-    return false;
-  endif;
-  return true;
+  return later.fence | overlap(later, earlier);
 end;
 
-function picked(e : Entry; upto : Phase) : boolean;
+function in_set(e : Entry; s : EntrySet) : boolean;
 begin
-  for s : Source do
-    if s < upto & pick[s].valid & pick[s].entry = e then
-      return true;
-    endif;
-  endfor;
-  return false;
+  switch e
+    case 0: return s % 2 = 1;
+    case 1: return (s / 2) % 2 = 1;
+    else    return s / 4 = 1;
+  endswitch;
 end;
 
 -- ============================================================================
 -- Clock edge
 -- ============================================================================
 
-procedure clock_edge(granted : boolean; passes : boolean; arrives : boolean; arrival : Command);
+procedure clock_edge(grant : boolean; arrives : boolean; arrival : Command; frees : EntrySet);
 var
-  moves : boolean;
+  next_mask : array [Entry] of boolean;
+  on_head   : boolean;
+  moves     : boolean;
+  slot      : Entry;
+  found     : boolean;
 begin
-  -- frees on the bus, all three taken
-  for s : Source do
-    if free_bus[s].valid then
-      if !tracker[free_bus[s].entry].valid then
+  -- check of the next register
+  for e : Entry do
+    next_mask[e] := next_slot.valid & tracker[e].valid;
+    if next_mask[e] then
+      next_mask[e] := blocks(next_slot.command, tracker[e].command);
+    endif;
+  endfor;
+  on_head := next_slot.valid & head.valid;
+  if on_head then
+    on_head := blocks(next_slot.command, head.command);
+  endif;
+  moves := next_slot.valid & (grant | !head.valid);
+
+  -- grant checks against the current tracker
+  if grant then
+    slot := head_entry;
+    if tracker[slot].valid then
+      error "head inserted into a valid entry";
+    endif;
+    for e : Entry do
+      if tracker[e].valid then
+        if head.command.fence then
+          error "fence granted with an entry valid";
+        endif;
+        if overlap(head.command, tracker[e].command) then
+          error "head granted over an overlapping entry";
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- registered frees clear their entries
+  for e : Entry do
+    if freeing[e] then
+      if !tracker[e].valid then
         error "free of an entry that is not valid";
       endif;
-      tracker[free_bus[s].entry].valid := false;
-      undefine tracker[free_bus[s].entry].command;
+      tracker[e].valid := false;
+      undefine tracker[e].command;
     endif;
   endfor;
 
+  -- insertion
+  if grant then
+    tracker[slot].valid := true;
+    tracker[slot].command := head.command;
+    owed[slot] := true;
+  endif;
+
   -- next to head
-  moves := passes & (granted | !head_valid);
   if moves then
-    head := next;
-    head_valid := true;
-  elsif granted then
-    head_valid := false;
-    undefine head;
+    head.command := next_slot.command;
+    for e : Entry do
+      head.mask[e] := next_mask[e];
+    endfor;
+    if grant & on_head then
+      head.mask[slot] := true;
+    endif;
+  elsif grant then
+    head.valid := false;
+    undefine head.command;
+    undefine head.mask;
+  endif;
+  if moves then
+    head.valid := true;
+  endif;
+
+  -- freed entries stop blocking
+  if head.valid then
+    for e : Entry do
+      head.mask[e] := head.mask[e] & tracker[e].valid;
+    endfor;
   endif;
 
   -- queue to next
-  if moves | !next_valid then
+  if !next_slot.valid | moves then
     if arrives then
-      next := arrival;
-      next_valid := true;
+      next_slot.valid := true;
+      next_slot.command := arrival;
     else
-      next_valid := false;
-      undefine next;
+      next_slot.valid := false;
+      undefine next_slot.command;
     endif;
   endif;
 
-  -- registered free bus
-  for s : Source do
-    free_bus[s] := pick[s];
-    if pick[s].valid then
-      owed[pick[s].entry] := false;
+  -- broadcasts registered for the next edge
+  for e : Entry do
+    freeing[e] := in_set(e, frees);
+    if freeing[e] then
+      owed[e] := false;
     endif;
   endfor;
-  undefine pick;
-  for s : Source do
-    pick[s].valid := false;
+
+  -- request and head entry, registered
+  found := false;
+  undefine head_entry;
+  for e : Entry do
+    if !found & !tracker[e].valid then
+      found := true;
+      head_entry := e;
+    endif;
   endfor;
-  phase := 0;
+  request := head.valid & found;
+  if request then
+    for e : Entry do
+      if head.mask[e] then
+        request := false;
+      endif;
+    endfor;
+  endif;
+end;
+
+function frees_owed(frees : EntrySet) : boolean;
+begin
+  for e : Entry do
+    if in_set(e, frees) & !owed[e] then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 -- ============================================================================
 -- Rules
 -- ============================================================================
 
--- completion or reject on source `phase`
-ruleset e : Entry do
-  rule "free source sends entry"
-    phase < SOURCES & owed[e] & !picked(e, phase)
-  ==>
-  begin
-    pick[phase].valid := true;
-    pick[phase].entry := e;
-    phase := phase + 1;
-  end;
-endruleset;
-
-rule "free source idle"
-  phase < SOURCES
-==>
-begin
-  phase := phase + 1;
-end;
-
--- The queue output may present a command at any edge where next can load.
-function next_loads(granted : boolean) : boolean;
-begin
-  return !next_valid | (next_passes() & (granted | !head_valid));
-end;
-
-function make_command(w : Window; t : TargetMask; p : PadMask; f : boolean) : Command;
-var
-  c : Command;
-begin
-  c.window := w;
-  c.target[0] := t % 2 = 1;
-  c.target[1] := t / 2 = 1;
-  c.pad[0] := p % 2 = 1;
-  c.pad[1] := (p / 2) % 2 = 1;
-  c.pad[2] := p / 4 = 1;
-  c.fence := f;
-  return c;
-end;
-
-procedure grant_head(slot : Entry);
-begin
-  if head.fence then
-    for e : Entry do
-      if owed[e] then
-        error "fence granted with a command outstanding";
-      endif;
-    endfor;
-  endif;
-  tracker[slot].valid := true;
-  tracker[slot].command := head;
-  owed[slot] := true;
-end;
-
-rule "edge, no grant, no command"
-  phase = SOURCES
-==>
-var
-  none : Command;
-begin
-  undefine none;
-  clock_edge(false, next_passes(), false, none);
-end;
-
-ruleset w : Window; t : TargetMask; p : PadMask; f : boolean do
-  rule "edge, no grant, command"
-    phase = SOURCES & p != 5 & next_loads(false)
-  ==>
-  begin
-    clock_edge(false, next_passes(), true, make_command(w, t, p, f));
-  end;
-endruleset;
-
--- head granted and inserted into a free entry
-ruleset slot : Entry do
-  rule "edge, grant, no command"
-    phase = SOURCES & head_valid & !tracker[slot].valid
+ruleset grant : boolean; frees : EntrySet do
+  rule "edge without a command"
+    (request | !grant) & frees_owed(frees)
   ==>
   var
-    passes : boolean;
-    none   : Command;
+    none : Command;
   begin
     undefine none;
-    passes := next_passes();
-    grant_head(slot);
-    clock_edge(true, passes, false, none);
+    clock_edge(grant, false, none, frees);
   end;
 endruleset;
 
-ruleset slot : Entry; w : Window; t : TargetMask; p : PadMask; f : boolean do
-  rule "edge, grant, command"
-    phase = SOURCES & head_valid & !tracker[slot].valid & p != 5 & next_loads(true)
+ruleset grant : boolean; frees : EntrySet; k : Kind do
+  rule "edge with a command"
+    (request | !grant) & frees_owed(frees)
+    & (!next_slot.valid | grant | !head.valid)
   ==>
-  var
-    passes : boolean;
   begin
-    passes := next_passes();
-    grant_head(slot);
-    clock_edge(true, passes, true, make_command(w, t, p, f));
+    clock_edge(grant, true, make_command(k), frees);
   end;
 endruleset;
 
 -- ============================================================================
--- Start, invariants and progress
+-- Reset state
 -- ============================================================================
 
 startstate
 begin
-  undefine tracker;
+  next_slot.valid := false;
+  undefine next_slot.command;
+  head.valid := false;
+  undefine head.command;
+  undefine head.mask;
   for e : Entry do
     tracker[e].valid := false;
+    undefine tracker[e].command;
+    freeing[e] := false;
     owed[e] := false;
   endfor;
-  head_valid := false;
-  undefine head;
-  next_valid := false;
-  undefine next;
-  undefine free_bus;
-  undefine pick;
-  for s : Source do
-    free_bus[s].valid := false;
-    pick[s].valid := false;
-  endfor;
-  phase := 0;
+  request := false;
+  head_entry := 0;
 end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
 
 invariant "no two overlapping commands outstanding"
   forall a : Entry do
     forall b : Entry do
-      (a != b & owed[a] & owed[b]) -> !overlap(tracker[a].command, tracker[b].command)
+      (a < b & tracker[a].valid & tracker[b].valid)
+        -> !overlap(tracker[a].command, tracker[b].command)
     endforall
   endforall;
 
-invariant "outstanding command holds its entry"
+invariant "owed and freeing entries are valid"
   forall e : Entry do
-    owed[e] -> tracker[e].valid
+    (owed[e] -> tracker[e].valid) & (freeing[e] -> tracker[e].valid & !owed[e])
   endforall;
 
-liveness "lane drains"
-  !next_valid & !head_valid & !any_valid();
+liveness "next and head are granted"
+  !next_slot.valid & !head.valid;
+
+liveness "tracker empties"
+  forall e : Entry do
+    !tracker[e].valid
+  endforall;

@@ -1,5 +1,5 @@
 // ============================================================================
-// dce_clock_gate.sv : latch-based clock gate
+// dce_clock_gate.sv : integrated clock gate cell wrapper
 // ============================================================================
 
 module dce_clock_gate (
@@ -9,15 +9,13 @@ module dce_clock_gate (
   output logic clock_out
 );
 
-  logic enable_latched;
-
-  // Transparent while the clock is low
-  always_latch begin
-    if (!clock_in) begin
-      enable_latched = enable | test_enable;
-    end
-  end
-
-  assign clock_out = clock_in & enable_latched;
+  // The kit's latch-based gate is used as a cell, so netlist simulation sees
+  // the latch close on the rising edge exactly as the RTL does.
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clock_in),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clock_out)
+  );
 
 endmodule

@@ -26,12 +26,12 @@ module dce_mbist (
   // --------------------------------------------------------------------------
   // Background generator
   // --------------------------------------------------------------------------
-  // Fibonacci form, x^64 + x^63 + x^61 + x^60 + 1, as in
-  // "三、测试模式生成技术:LFSR原理、伪随机测试模式、加权随机模式", section 3.1 LFSR原理.
-  // The MISR in each collar uses the Galois form of the same polynomial, as in
-  // "4、测试模式生成技术:LFSR原理、伪随机模式生成、加权随机模式、确定性模式生成(ATPG)与BIST的结合",
-  // section 4.4 混合策略与工程实践,
-  // cleared once at start and kept across the two read passes.
+  // Fibonacci form of x^64 + x^63 + x^61 + x^60 + 1, as in "Test Pattern
+  // Generation: LFSR Principle, Pseudo-Random and Weighted Random Patterns",
+  // section 3.1. Each collar compacts into a MISR as in "Test Pattern
+  // Generation: LFSR, Pseudo-Random, Weighted Random and Deterministic Patterns
+  // Combined with BIST", section 4.4, cleared once at start and kept across
+  // the two read passes.
   localparam logic [63:0] SEED = 64'h0123_4567_89AB_CDEF;
 
   typedef enum logic [2:0] {
