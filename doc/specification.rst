@@ -38,8 +38,10 @@ Unit               Copies Contents                                              
 ``dce_mbist``      1      BIST sequencer and LFSR; a collar with MISR beside each SRAM     0
 ================== ====== ================================================================ ===========
 
-``TRACKER_ENTRIES`` (default 8, legal 6 to 12) sets the outstanding commands per handler. It is set
-once from the first synthesis to come nearest 50,000 cells, and never below 6 (section 5).
+``TRACKER_ENTRIES`` (legal 6 to 12) sets the outstanding commands per handler. It was set once from
+the first synthesis to come nearest 50,000 cells, and never below 6 (section 5). The first synthesis
+gave 59,096 cells at 8 entries and 54,671 at 6, about 2,200 cells per entry, so the setting is 6, the
+lowest legal value. The ``ID`` register reads ``0xDCE0_0106``.
 
 3. Pipeline and latency
 =======================
@@ -53,8 +55,8 @@ Edge  Stage
 ===== ==================================================================================
 1     lane input register; an empty queue bypasses the SRAM into the next register
 2     next register checked against the tracker and the head, result registered
-3     head requests, arbiter grants, lane inserts the entry into its tracker
-4     granted command registered on the head bus near the window stage
+3     head requests, arbiter grants, lane inserts the entry, head bus register loads
+4     granted command enters the window stage's input queue
 5     window SRAM read
 6     window checks and 48-bit address add
 7     first burst cut, tag allocated, scoreboard entry written
@@ -259,12 +261,17 @@ was performed is not reported, so software reads the register back after the res
 ``CONTROL`` bit 0 enables the engine. It is 0 after a core reset and is cleared when BIST starts.
 While it is 0 every ``cmd_ready`` is low, queued commands still drain, and completions of live tags
 are processed normally. Only a completion whose tag is not live is dropped and counted. Software
-drains the fabrics, loads the window table and then sets the bit.
+drains the fabrics, loads the window table and then sets the bit. The engine cannot see completions
+still owed by a fabric, so software takes the drain from the fabric's own status before it sets the
+bit.
 
 BIST runs at speed on ``clk`` on all 14 SRAMs in parallel. It starts only if the enable bit is 0 and
 the engine is idle: every lane's input, queue, next and head empty, trackers empty, arbiter bus,
 window, splitter and egress empty, and no live tag. Otherwise the start is refused and nothing else
-changes. The background is a 64-bit Fibonacci LFSR with polynomial x^64 + x^63 + x^61 + x^60 + 1
+changes. The generator and compactor follow "Test Pattern Generation: LFSR Principle, Pseudo-Random
+and Weighted Random Patterns", section 3.1, and "Test Pattern Generation: LFSR, Pseudo-Random,
+Weighted Random and Deterministic Patterns Combined with BIST", section 4.4. The background is a
+64-bit Fibonacci LFSR with polynomial x^64 + x^63 + x^61 + x^60 + 1
 and seed ``64'h0123_4567_89AB_CDEF``. Over addresses 0 to 127 in ascending order, pass 1 writes the
 LFSR word, pass 2 reads and checks it and writes its complement, and pass 3 reads and checks the
 complement. Each collar compacts the 256 read words in a 64-bit Galois MISR cleared at start, with
@@ -309,7 +316,7 @@ with rumur outside CI. The models are listed in the table below.
 Model                 Scope and checks
 ===================== ===================================================================================
 ``model/tracker.m``   The lane tracker pipeline cycle by cycle, at one handler with three entries, two
-                      windows and two scratchpad ranges, so that two completions and a reject free
+                      windows and three scratchpad ranges, so that two completions and a reject free
                       entries in one cycle. It has the next and head registers, the tracker and the
                       one-cycle-late free, with only the stalls and bypasses stated here. It checks that
                       no two overlapping commands of a handler are outstanding, that a fence is granted

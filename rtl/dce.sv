@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dce #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -16,7 +16,7 @@ module dce_egress (
 
   logic         output_valid;
   logic [127:0] output_descriptor;
-  logic [127:0] skid_descriptor [2];
+  logic [1:0][127:0] skid_descriptor;
   logic [1:0]   skid_count;
   logic         skid_read_pointer;
   logic         skid_write_pointer;

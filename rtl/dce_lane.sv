@@ -174,7 +174,7 @@ module dce_lane #(
   // ==========================================================================
   // Prefetch buffer
   // ==========================================================================
-  logic [63:0] prefetch_command [2];
+  logic [1:0][63:0] prefetch_command;
   logic        prefetch_read_pointer;
   logic        prefetch_write_pointer;
   logic [63:0] prefetch_head;
@@ -234,11 +234,6 @@ module dce_lane #(
   // Tracker
   // ==========================================================================
   logic [ENTRIES-1:0]        entry_valid;
-  logic [6:0]                entry_window     [ENTRIES];
-  logic [23:0]               entry_offset     [ENTRIES];
-  logic [24:0]               entry_target_end [ENTRIES];
-  logic [13:0]               entry_pad        [ENTRIES];
-  logic [14:0]               entry_pad_end    [ENTRIES];
 
   logic [63:0]               head_target;
   logic [24:0]               head_target_end;
@@ -259,14 +254,6 @@ module dce_lane #(
   assign next_window = next_command[58:52];
   assign next_offset = {1'b0, next_command[23:0]};
   assign next_pad    = {1'b0, next_command[37:24]};
-
-  always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
-      next_block[j] = entry_valid[j] & (next_fence
-                    | ((next_window == entry_window[j]) & (next_offset < entry_target_end[j]) & ({1'b0, entry_offset[j]} < next_target_end))
-                    | ((next_pad < entry_pad_end[j]) & ({1'b0, entry_pad[j]} < next_pad_end)));
-    end
-  end
 
   assign next_blocked_by_head = head_valid & (next_fence
                               | ((next_window == head_target[58:52]) & (next_offset < head_target_end) & ({1'b0, head_target[23:0]} < next_target_end))
@@ -403,26 +390,34 @@ module dce_lane #(
     end
   end
 
-  // Each entry's contents are clocked only on its own insertion.
-  logic [ENTRIES-1:0] entry_clock;
-
+  // Each entry's contents are clocked only on its own insertion, and each
+  // entry compares itself with the next command.
   for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+    logic        entry_clock;
+    logic [6:0]  window;
+    logic [23:0] offset;
+    logic [24:0] target_end;
+    logic [13:0] pad;
+    logic [14:0] pad_end;
 
     dce_clock_gate u_entry_gate (
       .clock_in    (clk),
       .enable      (grant & head_onehot[j]),
       .test_enable (test_mode),
-      .clock_out   (entry_clock[j])
+      .clock_out   (entry_clock)
     );
 
-    always_ff @(posedge entry_clock[j]) begin
-      entry_window[j]     <= head_target[58:52];
-      entry_offset[j]     <= head_target[23:0];
-      entry_target_end[j] <= head_target_end;
-      entry_pad[j]        <= head_target[37:24];
-      entry_pad_end[j]    <= head_pad_end;
+    always_ff @(posedge entry_clock) begin
+      window     <= head_target[58:52];
+      offset     <= head_target[23:0];
+      target_end <= head_target_end;
+      pad        <= head_target[37:24];
+      pad_end    <= head_pad_end;
     end
 
+    assign next_block[j] = entry_valid[j] & (next_fence
+                         | ((next_window == window) & (next_offset < target_end) & ({1'b0, offset} < next_target_end))
+                         | ((next_pad < pad_end) & ({1'b0, pad} < next_pad_end)));
   end
 
   // ==========================================================================
