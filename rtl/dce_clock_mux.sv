@@ -1,5 +1,5 @@
 // ============================================================================
-// dce_clock_mux.sv : functional or shift clock select
+// dce_clock_mux.sv : functional or shift clock select cell
 // ============================================================================
 
 module dce_clock_mux (
@@ -9,6 +9,21 @@ module dce_clock_mux (
   output logic clock_out
 );
 
-  assign clock_out = select ? clock_test : clock_functional;
+  logic select_n;
+
+  // Kit cells keep each group's tree root a fixed pin beside the clock pin,
+  // which synthesis can neither merge nor restructure.
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (select),
+    .A2 (clock_test),
+    .B1 (select_n),
+    .B2 (clock_functional),
+    .Y  (clock_out)
+  );
 
 endmodule

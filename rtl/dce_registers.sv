@@ -57,9 +57,10 @@ module dce_registers (
   localparam logic [11:0] ADDRESS_REJECT_COUNT = 12'h104;
   localparam logic [11:0] ADDRESS_LAST_REJECT  = 12'h108;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
+    DECODE,
     TABLE,
     RELEASE
   } state_t;
@@ -78,6 +79,9 @@ module dce_registers (
   logic        read_error;
   logic        write_error;
   logic        register_write;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_wdata;
   logic [1:0]  stale_total;
   logic [16:0] stale_sum;
 
@@ -94,8 +98,8 @@ module dce_registers (
   // --------------------------------------------------------------------------
   // Read decode
   // --------------------------------------------------------------------------
-  assign signature_hit   = (request_address[11:7] == 5'b00001) && (request_address[6:3] < 4'd14) && (request_address[1:0] == 2'b00);
-  assign signature_index = request_address[6:3];
+  assign signature_hit   = (access_address[11:7] == 5'b00001) && (access_address[6:3] < 4'd14) && (access_address[1:0] == 2'b00);
+  assign signature_index = access_address[6:3];
   assign signature_word  = bist_signature[signature_index];
 
   always_comb begin
@@ -103,9 +107,9 @@ module dce_registers (
     read_error  = 1'b0;
     write_error = 1'b1;
     if (signature_hit) begin
-      read_value = request_address[2] ? signature_word[63:32] : signature_word[31:0];
+      read_value = access_address[2] ? signature_word[63:32] : signature_word[31:0];
     end else begin
-      case (request_address)
+      case (access_address)
         ADDRESS_CONTROL: begin
           read_value  = {31'd0, enable};
           write_error = 1'b0;
@@ -114,7 +118,7 @@ module dce_registers (
           read_value = {30'd0, engine_idle, enable};
         end
         ADDRESS_WIN_COMMAND: begin
-          write_error = (request_wdata != 32'd1) && (request_wdata != 32'd2);
+          write_error = (access_wdata != 32'd1) && (access_wdata != 32'd2);
         end
         ADDRESS_BIST_CONTROL: begin
           write_error = 1'b0;
@@ -184,41 +188,50 @@ module dce_registers (
           end
         end
 
+        // The APB fields are held by the four-phase handshake, so they are copied
+        // once into this domain and decoded from the copies on the next edge.
         IDLE: begin
           if (request_sync) begin
-            response_window <= 1'b0;
-            response_rdata  <= 32'd0;
-            if (!request_write) begin
-              state          <= RELEASE;
-              acknowledge    <= 1'b1;
-              response_rdata <= read_value;
-              response_error <= read_error;
-            end else if (write_error) begin
-              state          <= RELEASE;
-              acknowledge    <= 1'b1;
-              response_error <= 1'b1;
-            end else if (request_address == ADDRESS_WIN_COMMAND) begin
-              state         <= TABLE;
-              table_request <= 1'b1;
-              table_write   <= (request_wdata == 32'd1);
-              table_index   <= request_index;
-              table_word0   <= window_word0;
-              table_word1   <= window_word1;
-            end else begin
-              state          <= RELEASE;
-              acknowledge    <= 1'b1;
-              response_error <= 1'b0;
-              if (request_address == ADDRESS_CONTROL) begin
-                enable <= request_wdata[0];
-              end
-              if (request_address == ADDRESS_BIST_CONTROL && request_wdata[0]) begin
-                if (!enable && engine_idle && !bist_running) begin
-                  bist_start   <= 1'b1;
-                  bist_refused <= 1'b0;
-                  enable       <= 1'b0;
-                end else begin
-                  bist_refused <= 1'b1;
-                end
+            state          <= DECODE;
+            access_write   <= request_write;
+            access_address <= request_address;
+            access_wdata   <= request_wdata;
+          end
+        end
+
+        DECODE: begin
+          response_window <= 1'b0;
+          response_rdata  <= 32'd0;
+          if (!access_write) begin
+            state          <= RELEASE;
+            acknowledge    <= 1'b1;
+            response_rdata <= read_value;
+            response_error <= read_error;
+          end else if (write_error) begin
+            state          <= RELEASE;
+            acknowledge    <= 1'b1;
+            response_error <= 1'b1;
+          end else if (access_address == ADDRESS_WIN_COMMAND) begin
+            state         <= TABLE;
+            table_request <= 1'b1;
+            table_write   <= (access_wdata == 32'd1);
+            table_index   <= request_index;
+            table_word0   <= window_word0;
+            table_word1   <= window_word1;
+          end else begin
+            state          <= RELEASE;
+            acknowledge    <= 1'b1;
+            response_error <= 1'b0;
+            if (access_address == ADDRESS_CONTROL) begin
+              enable <= access_wdata[0];
+            end
+            if (access_address == ADDRESS_BIST_CONTROL && access_wdata[0]) begin
+              if (!enable && engine_idle && !bist_running) begin
+                bist_start   <= 1'b1;
+                bist_refused <= 1'b0;
+                enable       <= 1'b0;
+              end else begin
+                bist_refused <= 1'b1;
               end
             end
           end
@@ -252,7 +265,7 @@ module dce_registers (
   // --------------------------------------------------------------------------
   // Error log
   // --------------------------------------------------------------------------
-  assign register_write = (state == IDLE) && request_sync && request_write && !write_error;
+  assign register_write = (state == DECODE) && access_write && !write_error;
   assign stale_total    = {1'b0, stale_valid[0]} + {1'b0, stale_valid[1]};
   assign stale_sum      = {1'b0, stale_count} + {15'd0, stale_total};
 
@@ -262,7 +275,7 @@ module dce_registers (
       reject_count <= 16'd0;
       last_reject  <= 13'd0;
     end else begin
-      if (register_write && request_address == ADDRESS_STALE_COUNT) begin
+      if (register_write && access_address == ADDRESS_STALE_COUNT) begin
         stale_count <= 16'd0;
       end else if (stale_sum[16]) begin
         stale_count <= 16'hFFFF;
@@ -270,7 +283,7 @@ module dce_registers (
         stale_count <= stale_sum[15:0];
       end
 
-      if (register_write && request_address == ADDRESS_REJECT_COUNT) begin
+      if (register_write && access_address == ADDRESS_REJECT_COUNT) begin
         reject_count <= 16'd0;
       end else if (reject_valid && reject_count != 16'hFFFF) begin
         reject_count <= reject_count + 16'd1;

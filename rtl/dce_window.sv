@@ -322,12 +322,19 @@ module dce_window (
   logic        permitted;
   logic [2:0]  cause;
   logic [47:0] address;
+  logic [24:0] address_low;
+  logic [23:0] base_high_next;
   logic        result_pass;
   logic        result_reject;
 
   assign out_of_bounds = lookup_end > window_word1[24:0];
   assign permitted     = |(lookup_permission & window_word1[27:25]);
-  assign address       = window_word0[47:0] + {24'd0, lookup_offset};
+
+  // Carry select: the upper half is incremented alongside the lower add, so
+  // the SRAM read is followed by one 24-bit add and a mux.
+  assign address_low    = {1'b0, window_word0[23:0]} + {1'b0, lookup_offset};
+  assign base_high_next = window_word0[47:24] + 24'd1;
+  assign address        = {address_low[24] ? base_high_next : window_word0[47:24], address_low[23:0]};
 
   always_comb begin
     if (!window_word1[28]) begin
@@ -389,11 +396,15 @@ module dce_window (
   logic        head_load;
   logic        head_from_spare;
   logic        spare_load;
+  logic        spare_take;
 
   assign output_count    = {1'b0, checked_valid} + {1'b0, spare_valid};
   assign head_load       = ~checked_valid | output_pop;
   assign head_from_spare = spare_valid;
-  assign spare_load      = result_pass & checked_valid & ~(output_pop & ~spare_valid);
+  // The spare's data is loaded for every lookup that may need it, so the SRAM
+  // data steers only its valid bit.
+  assign spare_take      = lookup_valid & checked_valid & ~(output_pop & ~spare_valid);
+  assign spare_load      = spare_take & result_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -436,7 +447,7 @@ module dce_window (
   end
 
   always_ff @(posedge clk) begin
-    if (spare_load) begin
+    if (spare_take) begin
       spare_address    <= address;
       spare_length     <= lookup_length;
       spare_scratchpad <= lookup_scratchpad;
