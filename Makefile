@@ -5,14 +5,21 @@
 NUM_THREADS ?= 8
 BUILD       ?= build/dce
 KIT         ?= build/kit
+RTL_OVERLAY ?=
 PLATFORM    := /opt/orfs/flow/platforms/asap7
-export NUM_THREADS BUILD KIT
+export NUM_THREADS BUILD KIT RTL_OVERLAY
 
-RTL         := $(wildcard rtl/*.sv) design.json
+RTL         := $(wildcard rtl/*.sv) design.json $(if $(RTL_OVERLAY),$(wildcard $(RTL_OVERLAY)/*.sv))
 CONSTRAINTS := $(wildcard constraints/*)
 OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 
-.PHONY: kit synth floorplan pdn scan place repair check clean
+MODES       := func mbist shift
+MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
+
+.PHONY: kit synth floorplan pdn scan place repair modes check check-cases clean
+
+# A stage that fails leaves no output behind for the next run to trust.
+.DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
 # Run-time kit copies
@@ -36,8 +43,8 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
-place: $(BUILD)/place.odb
-repair: $(BUILD)/repair.odb
+place: $(BUILD)/place.odb $(BUILD)/check_floorplan.done
+repair: $(BUILD)/repair.odb $(BUILD)/check_repair.done
 
 $(BUILD)/synth.v: $(KIT)/.done $(RTL) flow/synth.tcl flow/config.tcl
 	mkdir -p $(BUILD)
@@ -54,13 +61,37 @@ $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl
 
 $(BUILD)/place.odb: $(BUILD)/scan.odb flow/place.tcl
 	/usr/bin/time -f "place %e s" -o $(BUILD)/place.time $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
-	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-$(BUILD)/repair.odb: $(BUILD)/place.odb flow/place_repair.tcl
+$(BUILD)/repair.odb: $(BUILD)/place.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) flow/place_repair.tcl
 	/usr/bin/time -f "repair %e s" -o $(BUILD)/repair.time $(OPENROAD) -log $(BUILD)/repair.log flow/place_repair.tcl
 
-check: $(BUILD)/place.odb
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+modes: $(MODE_CHECKS)
+
+# A constraint that matches nothing is only a warning in OpenSTA, so the log is searched for it.
+$(BUILD)/check_setup_%.rpt: $(BUILD)/place.odb flow/modes.tcl $(CONSTRAINTS)
+	MODE=$* $(OPENROAD) -log $(BUILD)/modes_$*.log flow/modes.tcl
+	! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/modes_$*.log
+
+$(BUILD)/check_floorplan.done: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/config.tcl
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	touch $@
+
+$(BUILD)/check_repair.done: $(BUILD)/repair.odb scripts/check_floorplan.tcl flow/config.tcl
+	CHECK_ODB=$(BUILD)/repair.odb CHECK_STAGE=repair $(OPENROAD) -log $(BUILD)/check_repair.log scripts/check_floorplan.tcl
+	touch $@
+
+check: $(BUILD)/check_floorplan.done modes
+
+# Expected failure: the target passes only when check_floorplan rejects the broken copy, for both reasons.
+check-cases: $(BUILD)/place.odb
+	$(OPENROAD) -log $(BUILD)/case_bad.log tests/cases/bad_floorplan.tcl
+	if CHECK_ODB=$(BUILD)/case_bad.odb $(OPENROAD) -log $(BUILD)/case_check.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a rotated macro and a moved pin"; exit 1; fi
+	grep -q "stands R90" $(BUILD)/case_check.log
+	grep -q "cmd_data\[0\] is on the south edge" $(BUILD)/case_check.log
 
 clean:
 	rm -rf $(BUILD)
@@ -68,7 +99,15 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
+.PHONY: ci ci-flow
 
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench --out build/ci/function
+
+CI_FLOW := build/ci/flow
+
+ci-flow:
+	$(MAKE) place check BUILD=$(CI_FLOW) NUM_THREADS=$(NUM_THREADS)
+	signoff run signoff/dce.toml --early $(CI_FLOW)/place.odb --out $(CI_FLOW)/early
+
+include model/Makefile.inc

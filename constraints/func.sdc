@@ -19,6 +19,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low outside shift, so the scan inputs of the flops carry no data.
 set_case_analysis 0 [get_ports scan_en]
+# The tester parks the shift clocks low outside shift, and the clock muxes would block them anyway.
+set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 
 source $sdc_folder/common.tcl
 
@@ -51,9 +53,21 @@ set_output_delay {*}$outside -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# Both reset pins are sampled by two-flop synchronizers, so only a one-cycle bound applies and hold is meaningless.
+# Each reset pin is asynchronous and enters a two-flop synchronizer that samples both edges. The input delay
+# only names the sampling domain, the bound replaces its setup check, and a hold check has no meaning.
+set_input_delay {*}[at_mean_arrival clk]  0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# ----------------------------------------------------------------------------
+# clk: scan pins, west edge
+# ----------------------------------------------------------------------------
+# The stitched chains reach the scan inputs of clk flops here, and scan enable keeps them unselected. They stay
+# timed against clk with no outside delay, so that those pins keep both checks.
+set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

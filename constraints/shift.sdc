@@ -25,6 +25,8 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds both resets inactive during shift, so the bypassed reset paths stay quiet.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
+# The functional clocks are stopped during shift, and the clock muxes would block them anyway.
+set_case_analysis 0 [get_ports {clk pclk}]
 
 source $sdc_folder/common.tcl
 
@@ -46,8 +48,39 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # ----------------------------------------------------------------------------
-# Functional ports
+# Functional ports, by the group that clocks them
 # ----------------------------------------------------------------------------
-# The tester holds the functional ports still while the chains shift, so no path through them is timed in this mode.
-set_false_path -from [concat $north_inputs $south_inputs $apb_inputs]
-set_false_path -to   [concat $north_outputs $south_outputs $apb_outputs]
+# The tester holds the inputs still and ignores the outputs, but the pins are timed on the scan pins' budget so that
+# no port is left without a clock.
+for {set group 0} {$group < 4} {incr group} {
+  set outside [at_mean_arrival scan_clk$group]
+  set inputs  {}
+  set outputs {}
+  foreach lane [list $group [expr {$group + 4}]] {
+    lappend inputs  [get_ports "cmd_valid\[$lane\]"]
+    lappend outputs [get_ports "cmd_ready\[$lane\]"] [get_ports "evt_valid\[$lane\]"]
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 64} {incr bit} {
+      lappend inputs [get_ports "cmd_data\[$bit\]"]
+    }
+    for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+      lappend outputs [get_ports "evt_done\[$bit\]"] [get_ports "evt_error\[$bit\]"]
+    }
+  }
+  switch $group {
+    0 {
+      lappend inputs  {*}$apb_inputs
+      lappend outputs {*}$apb_outputs
+    }
+    2 {
+      lappend inputs  {*}[get_ports {dma_ready ntx_ready}]
+      lappend outputs {*}$south_outputs
+    }
+    3 {
+      lappend inputs  {*}[get_ports {dma_cpl* ntx_cpl*}]
+    }
+  }
+  set_input_delay  {*}$outside -max 4000 $inputs
+  set_input_delay  {*}$outside -min 0    $inputs
+  set_output_delay {*}$outside -max 4000 $outputs
+  set_output_delay {*}$outside -min 0    $outputs
+}

@@ -53,7 +53,24 @@ set pin_layer_v    M5
 # Power grid
 # ----------------------------------------------------------------------------
 set bump_pitch     50.0
+set bump_rows      25.0
 set pad_size       16.0
+set strap_width    1.6
+set strap_pitch    10.0
+
+# Two rows at half height +/- 25 um on a grid centred on the die, VDD and VSS alternating in both directions
+proc bump_centres {die_width die_height} {
+  set pitch   $::bump_pitch
+  set columns [expr {int(floor(($die_width / 2 - $::pad_size / 2) / $pitch - 0.5)) + 1}]
+  set bumps {}
+  foreach {row y} [list 0 [expr {$die_height / 2 - $::bump_rows}] 1 [expr {$die_height / 2 + $::bump_rows}]] {
+    for {set column 0} {$column < 2 * $columns} {incr column} {
+      set x [expr {$die_width / 2 + ($column - $columns + 0.5) * $pitch}]
+      lappend bumps [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $x $y
+    }
+  }
+  return $bumps
+}
 
 # ----------------------------------------------------------------------------
 # Scan

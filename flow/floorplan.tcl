@@ -56,40 +56,43 @@ set centre      [expr {$core_margin + $core_width / 2}]
 set lane_pitch  [expr {$core_width / 8}]
 
 proc macro_named {pattern} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} { return [$inst getName] }
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} { lappend found [$inst getName] }
   }
-  error "no macro matches $pattern"
+  if {[llength $found] != 1} { error "[llength $found] macros match $pattern" }
+  return [lindex $found 0]
 }
 
 proc put_macro {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Queue SRAMs against the north edge, above their lanes
+# Queue SRAMs against the north edge, above their lanes, on a row boundary since place_macro snaps upwards
 for {set lane 0} {$lane < 8} {incr lane} {
-  set name [macro_named "u_lane_${lane}\\W+u_queue_sram\\W+u_macro"]
+  set name [macro_named "^u_lane_${lane}\\W.*u_macro$"]
   set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
   set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
   set x [expr {$core_left + ($lane + 0.5) * $lane_pitch - $width / 2}]
-  put_macro $name $x [expr {$core_top - $height}] [expr {$lane < 4 ? "MY" : "R0"}]
+  set y [expr {$core_bottom + floor(($core_height - $height) / $row_height) * $row_height}]
+  put_macro $name $x $y [expr {$lane < 4 ? "MY" : "R0"}]
 }
 
 # Window pair at south centre, pins into the channel between them
 set window_gap 12.0
-set name  [macro_named {u_window\W+u_word0_sram\W+u_macro}]
+set name  [macro_named {^u_window\W.*word\D?0(\D.*)?u_macro$}]
 set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
 put_macro $name [expr {$centre - $window_gap / 2 - $width}] $core_bottom MY
-put_macro [macro_named {u_window\W+u_word1_sram\W+u_macro}] [expr {$centre + $window_gap / 2}] $core_bottom R0
+put_macro [macro_named {^u_window\W.*word\D?1(\D.*)?u_macro$}] [expr {$centre + $window_gap / 2}] $core_bottom R0
 
 # Scoreboard pairs between lane columns, host DMA south-west of centre, network south-east
 set bank_gap 6.0
 foreach {port place} {dma 0.25 ntx 0.75} {
-  set name  [macro_named "u_scoreboard\\W+u_${port}_bank0_sram\\W+u_macro"]
+  set name  [macro_named "^u_scoreboard\\W.*${port}\\D*0(\\D.*)?u_macro$"]
   set width [expr {[[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
   set middle [expr {$core_left + $place * $core_width}]
   put_macro $name [expr {$middle - $bank_gap / 2 - $width}] $core_bottom MY
-  put_macro [macro_named "u_scoreboard\\W+u_${port}_bank1_sram\\W+u_macro"] [expr {$middle + $bank_gap / 2}] $core_bottom R0
+  put_macro [macro_named "^u_scoreboard\\W.*${port}\\D*1(\\D.*)?u_macro$"] [expr {$middle + $bank_gap / 2}] $core_bottom R0
 }
 
 # Halos as hard blockages
@@ -148,12 +151,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+set report [open $build/bumps.rpt w]
+foreach {net x y} [bump_centres $die_width $die_height] {
+  puts $report [format "%-4s %8.3f %8.3f" $net $x $y]
+}
+close $report
+
+# ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------
 set macros 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macros } }
 set report [open $build/floorplan.rpt w]
 puts $report [format "die_um          %.3f x %.3f" $die_width $die_height]
+puts $report [format "die_area_um2    %.1f" [expr {$die_width * $die_height}]]
 puts $report [format "core_um         %.3f x %.3f" $core_width $core_height]
 puts $report [format "cell_area_um2   %.1f" $cell_area]
 puts $report [format "macro_area_um2  %.1f" $macro_area]

@@ -35,10 +35,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # Lowest mesh layer
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 
-# Bump layers, one VDD and one VSS strap per 50 um bump pitch
-set strap_pitch [expr {$bump_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.0 -pitch $bump_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch - 1.6}] -pitch $bump_pitch -offset 2.0
+# Bump layers. A pad spans more than one strap pitch, so every pad covers straps of both nets in a checkerboard.
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -65,6 +65,35 @@ pdngen
 # ----------------------------------------------------------------------------
 check_power_grid -net VDD -error_file $build/pdn_vdd.rpt
 check_power_grid -net VSS -error_file $build/pdn_vss.rpt
+
+# Bump feeds, one point per M9 strap of the bump's net that its pad overlaps
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set sources {VDD {} VSS {}}
+foreach {net x y} [bump_centres $die_width $die_height] {
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set left   [expr {[$wire xMin] / double($dbu)}]
+      set right  [expr {[$wire xMax] / double($dbu)}]
+      set bottom [expr {[$wire yMin] / double($dbu)}]
+      set top    [expr {[$wire yMax] / double($dbu)}]
+      if {$right <= $x - $pad_size / 2 || $left >= $x + $pad_size / 2 || $y < $bottom || $y > $top} continue
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+      incr found
+    }
+  }
+  if {!$found} { error [format "no %s strap under the bump at %.3f %.3f" $net $x $y] }
+}
+set report [open $build/power_sources.toml w]
+foreach net {VDD VSS} {
+  puts $report "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $report
 
 set report [open $build/pdn.rpt w]
 foreach net {VDD VSS} {

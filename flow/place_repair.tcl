@@ -26,6 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ----------------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ----------------------------------------------------------------------------
 # Timing and checkpoint

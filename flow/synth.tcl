@@ -12,11 +12,19 @@ plugin -i slang
 set top     [expr {[info exists ::env(TOP)] ? $::env(TOP) : "dce"}]
 set design  [exec python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))\['files'\]))"]
 if {[info exists ::env(SOURCES)]} { set design $::env(SOURCES) }
+# A stand-in folder replaces the units of the same file name, for runs ahead of the RTL.
+set overlay [expr {[info exists ::env(RTL_OVERLAY)] ? $::env(RTL_OVERLAY) : ""}]
 set sources {}
-foreach file $design { lappend sources $root/$file }
+foreach file $design {
+  set path $root/$file
+  if {$overlay ne "" && [file exists [file join $overlay [file tail $file]]]} {
+    set path [file normalize [file join $overlay [file tail $file]]]
+  }
+  lappend sources $path
+}
 foreach lib [concat $slow_libs $macro_libs] { read_liberty -lib -ignore_miss_dir -setattr blackbox $lib }
-read_slang --top $top {*}$sources
-
+# Arrays become flops, since the SRAMs are macros and the memory mapper refuses arrays written on gated clocks.
+read_slang --no-implicit-memories --top $top {*}$sources
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -32,7 +40,8 @@ opt -purge
 synth -top $top -run fine:check
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
-set merged $build/synth_cells.lib
+# Flops take the names of the registers they drive, which the reports and the mode constraints rely on.
+yosys rename -wire
 dfflibmap -liberty $kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_args
 opt
 set liberty_args {}

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 set utilization_target $utilization
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build/place.odb"}]
+set stage    [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 read_db $odb_file
 
 set db       [ord::get_db]
@@ -42,7 +43,8 @@ foreach inst [$block getInsts] {
 set core_area   [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization_pct   %.2f" $utilization]
-if {abs($utilization - 100 * $::utilization_target) > 1.0} {
+# Repair adds buffers, so only global placement still matches the floorplan figure.
+if {$stage eq "place" && abs($utilization - 100 * $::utilization_target) > 1.0} {
   fail [format "utilization %.2f%% is not within a point of %.0f%%" $utilization [expr {100 * $::utilization_target}]]
 }
 set shape [expr {double([$core dx]) / [$core dy]}]
@@ -89,9 +91,9 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
   }
 }
 
-# Placed cells stay out of the keep-outs
+# Legalized cells stay out of the keep-outs; global placement may still straddle their edges.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {$stage eq "place" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
@@ -126,7 +128,9 @@ set sides {
 }
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  # Split buses keep the netlist's escapes, as in cmd_data\[0\]
+  set name [string map {\\ ""} [$bterm getName]]
   set found ""
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -150,6 +154,27 @@ foreach bterm [$block getBTerms] {
     set from [expr {[$core xMin] + $lane * [$core dx] / 8}]
     if {$x < $from || $x > $from + [$core dx] / 8} { fail "$name is not above lane $lane" }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$term getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      if {[incr unpowered] <= 10} { fail "[$inst getName]/[[$term getMTerm] getName] is not on $wanted" }
+    }
+  }
+}
+if {$unpowered > 10} { fail "[expr {$unpowered - 10}] more supply pins are not on their net" }
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL" || ![$supply isSpecial] || [llength [$supply getSWires]] == 0} { fail "$net has no grid" }
 }
 
 # ----------------------------------------------------------------------------

@@ -36,11 +36,75 @@ name  = "fakeram7_128x64"
 model = ["sim/sram_fault_pkg.sv", "sim/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Power, bump points over a 300 x 75 um die
+# Power, bump feeds over the 302.508 x 79.110 um die
 # ----------------------------------------------------------------------------
+# One point on each M9 strap of the bump's net that its 16 um pad overlaps, as the pdn stage writes them.
 [power]
-sources.VDD = [["M9", 25.0, 12.5], ["M9", 125.0, 12.5], ["M9", 225.0, 12.5], ["M9", 75.0, 62.5], ["M9", 175.0, 62.5], ["M9", 275.0, 62.5]]
-sources.VSS = [["M9", 75.0, 12.5], ["M9", 175.0, 12.5], ["M9", 275.0, 12.5], ["M9", 25.0, 62.5], ["M9", 125.0, 62.5], ["M9", 225.0, 62.5]]
+sources.VDD = [["M9", 29.160, 14.555], ["M9", 19.160, 14.555], ["M9", 129.160, 14.555], ["M9", 119.160, 14.555], ["M9", 229.160, 14.555], ["M9", 219.160, 14.555], ["M9", 79.160, 64.555], ["M9", 69.160, 64.555], ["M9", 179.160, 64.555], ["M9", 169.160, 64.555], ["M9", 279.160, 64.555], ["M9", 269.160, 64.555]]
+sources.VSS = [["M9", 84.160, 14.555], ["M9", 74.160, 14.555], ["M9", 184.160, 14.555], ["M9", 174.160, 14.555], ["M9", 284.160, 14.555], ["M9", 274.160, 14.555], ["M9", 34.160, 64.555], ["M9", 24.160, 64.555], ["M9", 134.160, 64.555], ["M9", 124.160, 64.555], ["M9", 234.160, 64.555], ["M9", 224.160, 64.555]]
+
+# ----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# ----------------------------------------------------------------------------
+# Clock and reset pins take the same driver as the data pins.
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_clk*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the functional pins are timed on the scan pins' 4 ns tester budget.
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 5
+
+[[timing.port]]
+name      = "dma_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ntx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
 
 # ----------------------------------------------------------------------------
 # Scan
