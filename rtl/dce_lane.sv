@@ -95,12 +95,15 @@ module dce_lane #(
   assign next_open        = ~next_valid | next_to_head;
   assign prefetch_to_next = next_open & (prefetch_count != 2'd0);
   assign queue_empty      = (queue_count == 8'd0) & ~read_pending;
-  assign in_to_next       = in_is_command & next_open & queue_empty & (prefetch_count == 2'd0);
-  assign in_to_prefetch   = in_is_command & ~in_to_next & queue_empty & ~((prefetch_count == 2'd2) & ~prefetch_to_next);
+  // The input register and the SRAM read are steered without the grant, which
+  // reaches only the next and head registers. A third prefetch entry keeps a
+  // read issued every cycle although the grant's pop is not counted.
+  assign in_to_next       = in_is_command & ~next_valid & queue_empty & (prefetch_count == 2'd0);
+  assign in_to_prefetch   = in_is_command & ~in_to_next & queue_empty & (prefetch_count != 2'd3);
   assign in_to_queue      = in_is_command & ~in_to_next & ~in_to_prefetch;
 
   // A read is issued only when the prefetch buffer can take its word, so SRAM data never waits.
-  assign queue_read    = (queue_count != 8'd0) & (({1'b0, prefetch_count} + {2'd0, read_pending} - {2'd0, prefetch_to_next}) <= 3'd1);
+  assign queue_read    = (queue_count != 8'd0) & (({1'b0, prefetch_count} + {2'd0, read_pending}) <= 3'd2);
   assign prefetch_push = read_pending | in_to_prefetch;
 
   // ==========================================================================
@@ -174,23 +177,23 @@ module dce_lane #(
   // ==========================================================================
   // Prefetch buffer
   // ==========================================================================
-  logic [1:0][63:0] prefetch_command;
-  logic        prefetch_read_pointer;
-  logic        prefetch_write_pointer;
+  logic [2:0][63:0] prefetch_command;
+  logic [1:0]  prefetch_read_pointer;
+  logic [1:0]  prefetch_write_pointer;
   logic [63:0] prefetch_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_count         <= 2'd0;
-      prefetch_read_pointer  <= 1'b0;
-      prefetch_write_pointer <= 1'b0;
+      prefetch_read_pointer  <= 2'd0;
+      prefetch_write_pointer <= 2'd0;
     end else begin
       prefetch_count <= prefetch_count + {1'b0, prefetch_push} - {1'b0, prefetch_to_next};
       if (prefetch_push) begin
-        prefetch_write_pointer <= ~prefetch_write_pointer;
+        prefetch_write_pointer <= (prefetch_write_pointer == 2'd2) ? 2'd0 : prefetch_write_pointer + 2'd1;
       end
       if (prefetch_to_next) begin
-        prefetch_read_pointer <= ~prefetch_read_pointer;
+        prefetch_read_pointer <= (prefetch_read_pointer == 2'd2) ? 2'd0 : prefetch_read_pointer + 2'd1;
       end
     end
   end

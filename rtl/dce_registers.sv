@@ -79,6 +79,7 @@ module dce_registers (
   logic        read_error;
   logic        write_error;
   logic        register_write;
+  logic        idle_seen;
   logic        access_write;
   logic [11:0] access_address;
   logic [31:0] access_wdata;
@@ -94,6 +95,20 @@ module dce_registers (
     .data_in  (request),
     .data_out (request_sync)
   );
+
+  // --------------------------------------------------------------------------
+  // Engine idle
+  // --------------------------------------------------------------------------
+  // The idle term gathers every unit across the die, so it is registered here.
+  // With enable at 0 no new work can start, so a cycle of lag never lets BIST
+  // start on a busy engine.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= engine_idle;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read decode
@@ -115,7 +130,7 @@ module dce_registers (
           write_error = 1'b0;
         end
         ADDRESS_STATUS: begin
-          read_value = {30'd0, engine_idle, enable};
+          read_value = {30'd0, idle_seen, enable};
         end
         ADDRESS_WIN_COMMAND: begin
           write_error = (access_wdata != 32'd1) && (access_wdata != 32'd2);
@@ -226,7 +241,7 @@ module dce_registers (
               enable <= access_wdata[0];
             end
             if (access_address == ADDRESS_BIST_CONTROL && access_wdata[0]) begin
-              if (!enable && engine_idle && !bist_running) begin
+              if (!enable && idle_seen && !bist_running) begin
                 bist_start   <= 1'b1;
                 bist_refused <= 1'b0;
                 enable       <= 1'b0;

@@ -301,7 +301,14 @@ module dce_scoreboard (
     // ------------------------------------------------------------------------
     // Idle
     // ------------------------------------------------------------------------
-    assign port_idle[port] = ~(|live) & ~write_valid & ~pin_valid & ~lookup_valid & ~free_valid_q & ~stale_q;
+    // The 256 live bits are gathered here, a cycle ahead of the engine idle.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        port_idle[port] <= 1'b1;
+      end else begin
+        port_idle[port] <= ~(|live) & ~write_valid & ~pin_valid & ~lookup_valid & ~free_valid_q & ~stale_q;
+      end
+    end
   end
 
   // ==========================================================================

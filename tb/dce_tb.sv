@@ -126,6 +126,11 @@ module dce_tb;
   } record_t;
 
   typedef struct {
+    bit [63:0] command;
+    longint    cycle;
+  } retired_t;
+
+  typedef struct {
     longint due;
     int     tag;
     int     status;
@@ -149,7 +154,6 @@ module dce_tb;
   int          completion_delay = 32;
   bit          hold_completions = 0;
   bit          backpressure = 0;
-  int          slow_tag_record = -1;
   longint      accept_cycle [8];
   longint      first_valid_cycle = -1;
   int          descriptor_count = 0;
@@ -158,7 +162,35 @@ module dce_tb;
   int          last_reject_handler = 0;
   int          last_reject_window = 0;
   int          expected_stale = 0;
-  bit          core_in_reset = 0;
+  bit [1:0]    core_history = 0;
+  bit          armed = 0;
+  bit          stall_ports = 0;
+  int          error_percent = 0;
+  bit          held [bit [63:0]];
+  int          accepted [8];
+  int          handler_descriptors [8];
+  longint      marker_cycle [8][4];
+  longint      last_completion [8][4];
+  longint      last_reject [8][4];
+  longint      counted_cycles [8][4][$];
+  retired_t    retired [8][$];
+  longint      fewest_release = 1000;
+  longint      apb_reset_edges = 0;
+  int          event_count = 0;
+  int          tracker_entries = 8;
+  bit [31:0]   id_value = 32'hDCE0_0108;
+  int          error_events = 0;
+  longint      event_delay = 0;
+
+  // Measured timing in bench cycles. An event is seen on the third edge after
+  // its marker beat or the seventh after the last completion of its counter is
+  // driven, whichever is later. A reject waits in the arbiter, so only its
+  // earliest event is known. A command held by another leaves no sooner than
+  // twelve cycles after that completion is driven.
+  localparam int MARKER_EVENT_CYCLES     = 3;
+  localparam int COMPLETION_EVENT_CYCLES = 7;
+  localparam int REJECT_EVENT_CYCLES     = 10;
+  localparam int RELEASE_CYCLES          = 12;
 
   function void fail(string message);
     errors++;
@@ -183,21 +215,30 @@ module dce_tb;
 
   function void accept_command(int h, bit [63:0] command);
     int cause;
+    int counter;
     record_t record;
     accept_cycle[h] = cycle;
+    accepted[h]++;
+    counter = command[60:59];
     if (command[63:62] == 2'd3) begin
-      marker_pending[h][command[60:59]] = 1;
+      if (!marker_pending[h][counter])
+        marker_cycle[h][counter] = cycle;
+      marker_pending[h][counter] = 1;
       return;
     end
-    outstanding[h][command[60:59]]++;
+    outstanding[h][counter]++;
+    counted_cycles[h][counter].push_back(cycle);
+    while (counted_cycles[h][counter].size() > 4)
+      void'(counted_cycles[h][counter].pop_front());
     cause = check_cause(command);
     if (cause != 0) begin
       expected_rejects++;
       last_reject_cause   = cause;
       last_reject_handler = h;
       last_reject_window  = command[58:52];
-      outstanding[h][command[60:59]]--;
-      error_flag[h][command[60:59]] = 1;
+      outstanding[h][counter]--;
+      error_flag[h][counter]  = 1;
+      last_reject[h][counter] = cycle;
       return;
     end
     record.command   = command;
@@ -213,14 +254,14 @@ module dce_tb;
   // Fabric models and scoreboard
   // ==========================================================================
   always @(posedge clk) begin
-    if (rst_n && !core_in_reset) begin
+    if (armed && !core_history[1]) begin
       if (dma_valid && dma_ready)
         take_descriptor(0, dma_desc);
       if (ntx_valid && ntx_ready)
         take_descriptor(1, ntx_desc);
     end
-    dma_ready <= backpressure ? ($urandom_range(0, 3) != 0) : 1'b1;
-    ntx_ready <= backpressure ? ($urandom_range(0, 3) != 0) : 1'b1;
+    dma_ready <= !stall_ports && (backpressure ? ($urandom_range(0, 3) != 0) : 1'b1);
+    ntx_ready <= !stall_ports && (backpressure ? ($urandom_range(0, 3) != 0) : 1'b1);
     send_completion(0);
     send_completion(1);
   end
@@ -236,6 +277,7 @@ module dce_tb;
       first_valid_cycle = cycle;
     descriptor_count++;
     h = descriptor[99:97];
+    handler_descriptors[h]++;
     if (expected[port][h].size() == 0) begin
       fail($sformatf("port %0d unexpected descriptor %h", port, descriptor));
       return;
@@ -269,29 +311,47 @@ module dce_tb;
       completion.status = 0;
       completion.record = index;
       completion.stale  = 0;
-      if (index == slow_tag_record)
+      if ($urandom_range(0, 99) < error_percent)
+        completion.status = $urandom_range(1, 255);
+      if (held.exists(records[index].command))
         completion.due = 64'h7FFF_FFFF_FFFF;
       owed[port].push_back(completion);
     end
   endfunction
 
-  // overlap and fence against the commands of the handler still outstanding
+  // Overlap and fence against the commands of the handler still outstanding.
+  // A command waiting on one that just completed cannot leave before the free
+  // has crossed the scoreboard, the lane and the pipeline.
   function void check_order(int index);
     int h;
-    h = records[index].handler;
+    bit [63:0] command;
+    h       = records[index].handler;
+    command = records[index].command;
     foreach (active[h][k]) begin
-      if (records[index].command[61])
+      if (command[61])
         fail($sformatf("handler %0d fence issued with command %0d outstanding", h, active[h][k]));
-      else if (overlaps(records[index].command, records[active[h][k]].command))
+      else if (overlaps(command, records[active[h][k]].command))
         fail($sformatf("handler %0d overlapping commands outstanding", h));
+    end
+    while (retired[h].size() != 0 && cycle - retired[h][0].cycle > 64)
+      void'(retired[h].pop_front());
+    foreach (retired[h][k]) begin
+      if (command[61] || overlaps(command, retired[h][k].command)) begin
+        if (cycle - retired[h][k].cycle < fewest_release)
+          fewest_release = cycle - retired[h][k].cycle;
+        if (cycle - retired[h][k].cycle < RELEASE_CYCLES)
+          fail($sformatf("handler %0d command %h issued %0d cycles after the completion it waits for",
+                         h, command, cycle - retired[h][k].cycle));
+      end
     end
   endfunction
 
   function void send_completion(int port);
     int pick;
     pick = -1;
+    // The scoreboard ignores completions while it is in reset
     foreach (owed[port][k]) begin
-      if (owed[port][k].due <= cycle && !hold_completions) begin
+      if (owed[port][k].due <= cycle && !hold_completions && rst_n && core_history == 0) begin
         pick = k;
         break;
       end
@@ -323,6 +383,8 @@ module dce_tb;
     rings[port].free(completion.tag, cycle + 1);
     records[index].completed = 1;
     outstanding[h][counter]--;
+    last_completion[h][counter] = cycle;
+    retired[h].push_back('{command: records[index].command, cycle: cycle});
     if (completion.status != 0)
       error_flag[h][counter] = 1;
     foreach (active[h][k]) begin
@@ -337,30 +399,63 @@ module dce_tb;
   // Event checking
   // ==========================================================================
   always @(posedge clk) begin
-    if (rst_n && !core_in_reset) begin
+    if (armed && !core_history[1]) begin
       for (int h = 0; h < 8; h++) begin
-        if (evt_valid[h]) begin
-          for (int k = 0; k < 4; k++) begin
-            if (evt_done[4*h + k]) begin
-              if (!marker_pending[h][k])
-                fail($sformatf("handler %0d counter %0d event without marker", h, k));
-              else if (outstanding[h][k] != 0)
-                fail($sformatf("handler %0d counter %0d event with %0d outstanding", h, k, outstanding[h][k]));
-              if (evt_error[4*h + k] != error_flag[h][k])
-                fail($sformatf("handler %0d counter %0d event error %0d expected %0d", h, k, evt_error[4*h + k], error_flag[h][k]));
-              marker_pending[h][k] = 0;
-              error_flag[h][k]     = 0;
-            end
-          end
-        end
+        if (evt_valid[h] && evt_done[4*h +: 4] == 0)
+          fail($sformatf("handler %0d event valid with no counter", h));
+        if (evt_valid[h] && (evt_error[4*h +: 4] & ~evt_done[4*h +: 4]) != 0)
+          fail($sformatf("handler %0d event error on a counter that does not post", h));
+        if (evt_valid[h])
+          for (int k = 0; k < 4; k++)
+            if (evt_done[4*h + k])
+              check_event(h, k);
       end
     end
   end
 
-  // ports idle while the core is held in reset
+  // Commands taken on this edge or the one before were not yet counted when
+  // the event register was loaded.
+  function void check_event(int h, int k);
+    int     late;
+    longint due;
+    longint earliest;
+    late = 0;
+    foreach (counted_cycles[h][k][n])
+      if (counted_cycles[h][k][n] >= cycle - 1)
+        late++;
+    due = marker_cycle[h][k] + MARKER_EVENT_CYCLES;
+    if (last_completion[h][k] + COMPLETION_EVENT_CYCLES > due)
+      due = last_completion[h][k] + COMPLETION_EVENT_CYCLES;
+    earliest = due;
+    if (last_reject[h][k] + REJECT_EVENT_CYCLES > earliest)
+      earliest = last_reject[h][k] + REJECT_EVENT_CYCLES;
+    if (!marker_pending[h][k])
+      fail($sformatf("handler %0d counter %0d event without marker", h, k));
+    else if (outstanding[h][k] - late != 0)
+      fail($sformatf("handler %0d counter %0d event with %0d outstanding", h, k, outstanding[h][k] - late));
+    else if (cycle < earliest)
+      fail($sformatf("handler %0d counter %0d event at %0d, earliest %0d", h, k, cycle, earliest));
+    else if (cycle != due && last_reject[h][k] < 0)
+      fail($sformatf("handler %0d counter %0d event at %0d, due %0d (marker %0d, completion %0d)",
+                     h, k, cycle, due, marker_cycle[h][k], last_completion[h][k]));
+    if (evt_error[4*h + k] != error_flag[h][k])
+      fail($sformatf("handler %0d counter %0d event error %0d expected %0d", h, k, evt_error[4*h + k], error_flag[h][k]));
+    event_count++;
+    error_events += evt_error[4*h + k];
+    event_delay = cycle - marker_cycle[h][k];
+    marker_pending[h][k]  = 0;
+    error_flag[h][k]      = 0;
+    last_reject[h][k]     = -1000;
+    last_completion[h][k] = -1000;
+  endfunction
+
+  // The reset synchronizer has two flops, so the ports are idle on every edge
+  // that follows by two an edge sampling rst_n low.
   always @(posedge clk) begin
-    if (core_in_reset && (cmd_ready != 0 || dma_valid || ntx_valid || evt_valid != 0))
-      fail("port handshake while core in reset");
+    if (core_history[1] && (cmd_ready != 0 || dma_valid || ntx_valid || evt_valid != 0))
+      fail($sformatf("port active while core in reset: cmd_ready %b dma_valid %b ntx_valid %b evt_valid %b",
+                     cmd_ready, dma_valid, ntx_valid, evt_valid));
+    core_history <= {core_history[0], !rst_n};
   end
 
   // ==========================================================================
@@ -381,13 +476,34 @@ module dce_tb;
     do begin
       @(posedge pclk);
       waited++;
-    end while (!apb_ready && waited < 2000);
-    if (!apb_ready)
-      fail($sformatf("APB access to %h never completed", address));
+    end while (!apb_ready && waited < 2000 && presetn);
     rdata      = apb_rdata;
     slverr     = apb_slverr;
     apb_sel    <= 0;
     apb_enable <= 0;
+    if (!presetn) begin
+      slverr = 1;
+      return;
+    end
+    if (!apb_ready)
+      fail($sformatf("APB access to %h never completed", address));
+    if (slverr && !write && rdata != 0)
+      fail($sformatf("APB read %h ended with slverr and data %h", address, rdata));
+  endtask
+
+  // apb_ready low from the third pclk edge that samples presetn low
+  always @(posedge pclk) begin
+    if (apb_reset_edges >= 2 && apb_ready)
+      fail("apb_ready high while the APB domain is in reset");
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+  end
+
+  task automatic apb_expect_error(bit write, bit [11:0] address, bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit slverr;
+    apb_access(write, address, wdata, rdata, slverr);
+    if (!slverr)
+      fail($sformatf("APB %s %h ended without slverr", write ? "write" : "read", address));
   endtask
 
   task automatic apb_write_check(bit [11:0] address, bit [31:0] data);
@@ -463,10 +579,14 @@ module dce_tb;
     for (int h = 0; h < 8; h++) begin
       send_queue[h].delete();
       active[h].delete();
+      retired[h].delete();
       for (int k = 0; k < 4; k++) begin
-        outstanding[h][k]    = 0;
-        marker_pending[h][k] = 0;
-        error_flag[h][k]     = 0;
+        outstanding[h][k]     = 0;
+        marker_pending[h][k]  = 0;
+        error_flag[h][k]      = 0;
+        last_completion[h][k] = -1000;
+        last_reject[h][k]     = -1000;
+        counted_cycles[h][k].delete();
       end
       for (int p = 0; p < 2; p++) begin
         expected[p][h].delete();
@@ -477,18 +597,18 @@ module dce_tb;
     rings[1].reset();
   endfunction
 
-  // The ports must be idle once the synchronizer has seen the reset, so the
-  // check starts four edges after the pin falls at a random phase.
-  task automatic core_reset(int hold);
-    #($urandom_range(1, 9) * period_ns / 10.0);
-    rst_n         = 0;
-    core_in_reset = 0;
-    clocks(4);
-    core_in_reset = 1;
+  // The pin is sampled low on hold edges
+  task automatic core_pulse(int hold);
+    rst_n = 0;
     clocks(hold);
-    core_in_reset = 0;
-    @(negedge clk);
+    #(period_ns / 4.0);
     rst_n = 1;
+  endtask
+
+  task automatic core_reset(int hold);
+    @(posedge clk);
+    #($urandom_range(1, 9) * period_ns / 10.0);
+    core_pulse(hold);
   endtask
 
   task automatic set_enable(bit value);
@@ -505,13 +625,50 @@ module dce_tb;
     send_queue[h].push_back(make_command(2'd3, 0, counter, 0, 0, 0, 0));
   endtask
 
+  // Held commands get no completion until released
+  task automatic send_held(int h, bit [63:0] command);
+    held[command] = 1;
+    send_queue[h].push_back(command);
+  endtask
+
+  function automatic void release_command(bit [63:0] command);
+    held.delete(command);
+    foreach (owed[p, k])
+      if (records[owed[p][k].record].command == command && owed[p][k].due > cycle)
+        owed[p][k].due = cycle;
+  endfunction
+
+  function automatic int record_of(bit [63:0] command);
+    for (int n = records.size() - 1; n >= 0; n--)
+      if (records[n].command == command)
+        return n;
+    return -1;
+  endfunction
+
+  function automatic bit issued(bit [63:0] command);
+    int index;
+    index = record_of(command);
+    return index >= 0 && records[index].tag >= 0;
+  endfunction
+
+  task automatic wait_issued(bit [63:0] command, int limit);
+    int waited;
+    waited = 0;
+    while (!issued(command) && waited < limit) begin
+      clocks(1);
+      waited++;
+    end
+    if (!issued(command))
+      fail($sformatf("command %h not issued within %0d cycles", command, limit));
+  endtask
+
   task automatic random_traffic(int count, int max_length);
     for (int n = 0; n < count; n++) begin
       for (int h = 0; h < 8; h++) begin
         int length;
         length = $urandom_range(1, max_length);
         send(h, n % 3, ($urandom_range(0, 15) == 0), n % 4, h, length,
-             h * 2048 + (n % 4) * 512, n * 16384 + $urandom_range(0, 8191));
+             h * 2048 + (n % 4) * 512 + $urandom_range(0, 63), n * 16384 + $urandom_range(0, 8191));
       end
     end
     for (int h = 0; h < 8; h++)
@@ -535,11 +692,100 @@ module dce_tb;
       fail("first burst latency over 10 cycles");
     send_marker(0, 0);
     drain(2000);
+    run_event_timing();
+  endtask
+
+  task automatic run_event_timing();
+    bit [63:0] command;
+    bit [63:0] second;
+    int        taken;
+    int        events;
+
+    // marker with the count already zero
+    for (int k = 0; k < 4; k++) begin
+      send_marker(1, k);
+      drain(200);
+    end
+    $display("FIGURE marker_event_cycles %0d", event_delay);
+    if (event_delay != MARKER_EVENT_CYCLES)
+      fail($sformatf("event %0d cycles after its marker, expected %0d", event_delay, MARKER_EVENT_CYCLES));
+
+    // command on the same counter right behind the marker
+    completion_delay = 20;
+    for (int gap = -1; gap < 3; gap++) begin
+      command = make_command(0, 0, 2, 2, 64, 256 * (gap + 1), 4096 * (gap + 1));
+      taken   = accepted[2];
+      events  = event_count;
+      send_marker(2, 2);
+      if (gap < 0)
+        send_queue[2].push_back(command);
+      else begin
+        wait (accepted[2] == taken + 1);
+        clocks(gap);
+        send_queue[2].push_back(command);
+      end
+      clocks(60);
+      if (event_count != events + 1)
+        fail($sformatf("marker then command %0d cycles later gave %0d events", gap, event_count - events));
+      if (marker_pending[2][2]) begin
+        if (gap >= 0)
+          fail("event held back by a command taken after it was due");
+      end
+      else
+        send_marker(2, 2);
+      drain(500);
+    end
+
+    // two-command message, first completion near the acceptance of the second
+    completion_delay = 4;
+    for (int gap = 0; gap < 24; gap++) begin
+      command = make_command(0, 0, 3, 3, 64, 0, 8192 * gap);
+      second  = make_command(1, 0, 3, 3, 64, 1024, 8192 * gap + 4096);
+      taken   = accepted[3];
+      events  = event_count;
+      send_queue[3].push_back(command);
+      wait (accepted[3] == taken + 1);
+      clocks(gap);
+      send_queue[3].push_back(second);
+      send_marker(3, 3);
+      drain(500);
+      if (event_count != events + 1)
+        fail($sformatf("two-command message with gap %0d gave %0d events", gap, event_count - events));
+    end
+
+    // fabric error status reaches the event
+    completion_delay = 12;
+    events = error_events;
+    error_percent = 100;
+    for (int n = 0; n < 3; n++)
+      send(4, n, 0, 1, 4, 64, 512 * n, 4096 * n);
+    send_marker(4, 1);
+    drain(500);
+    if (error_events != events + 1)
+      fail("completion with error status did not flag the event");
+    error_percent = 0;
+    send(4, 0, 0, 1, 4, 64, 0, 0);
+    send_marker(4, 1);
+    drain(500);
+    error_percent = 30;
+    for (int n = 0; n < 40; n++) begin
+      for (int h = 0; h < 8; h++)
+        send(h, n % 3, 0, n % 4, h, 64, 1024 * (n % 4) + 64 * (n % 8), 4096 * n);
+      if (n % 4 == 3)
+        for (int h = 0; h < 8; h++)
+          for (int k = 0; k < 4; k++)
+            send_marker(h, k);
+      drain(2000);
+    end
+    error_percent = 0;
+    $display("FIGURE events %0d", event_count);
+    $display("FIGURE error_events %0d", error_events);
   endtask
 
   task automatic run_workload();
     int start_count;
     int total;
+    int shares [8];
     completion_delay = 32;
     for (int n = 0; n < 600; n++)
       for (int h = 0; h < 8; h++)
@@ -548,11 +794,20 @@ module dce_tb;
       send_marker(h, 0);
     clocks(300);
     start_count = descriptor_count;
+    for (int h = 0; h < 8; h++)
+      shares[h] = handler_descriptors[h];
     clocks(2000);
     total = descriptor_count - start_count;
     $display("FIGURE burst_rate_pct %0.2f", 100.0 * total / 2000.0);
     if (total < 1998)
       fail($sformatf("burst rate %0d of 2000 cycles", total));
+
+    // round robin gives every busy handler an eighth of the grants
+    for (int h = 0; h < 8; h++) begin
+      shares[h] = handler_descriptors[h] - shares[h];
+      if (shares[h] < total / 8 - 4 || shares[h] > total / 8 + 4)
+        fail($sformatf("handler %0d got %0d of %0d descriptors", h, shares[h], total));
+    end
     drain(20000);
   endtask
 
@@ -578,8 +833,159 @@ module dce_tb;
     for (int h = 0; h < 5; h++)
       for (int k = 0; k < 4; k++)
         send_marker(h, k);
+    error_percent = 10;
     random_traffic(40, 600);
     drain(100000);
+    error_percent = 0;
+    run_head_cases();
+    run_entry_holds();
+    run_fence_order();
+    $display("FIGURE release_cycles %0d", fewest_release);
+  endtask
+
+  // Second command of a handler reaching the next register while the first
+  // is the head, is granted, or is freed, swept over the gap between them.
+  task automatic run_head_cases();
+    bit [63:0] first;
+    bit [63:0] second;
+    int        taken [8];
+    int        base;
+    for (int delay = 0; delay <= 3; delay += 3) begin
+      completion_delay = delay;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int round = 0; round < 2; round++) begin
+          base = 8192 * (12 * delay + 2 * kind + round);
+          for (int h = 0; h < 8; h++) begin
+            taken[h] = accepted[h];
+            send(h, 0, 0, 0, h, 200, 0, base);
+          end
+          for (int h = 0; h < 8; h++)
+            wait (accepted[h] > taken[h]);
+          for (int step = 0; step < 16; step++) begin
+            for (int h = 0; h < 8; h++) begin
+              if (h + 8 * round != step)
+                continue;
+              case (kind)
+                0: second = make_command(1, 0, 0, h, 64, 4096, base + 100);
+                1: second = make_command(2, 0, 0, (h + 1) % 8, 64, 100, 0);
+                default: second = make_command(1, 1, 0, h, 64, 8192, base + 4096);
+              endcase
+              send_queue[h].push_back(second);
+            end
+            clocks(1);
+          end
+          for (int h = 0; h < 8; h++)
+            send_marker(h, 0);
+          drain(2000);
+        end
+      end
+    end
+  endtask
+
+  // A held command parked in each tracker entry in turn. A later disjoint
+  // command must pass it and commands overlapping it must wait.
+  task automatic run_entry_holds();
+    bit [63:0] parked [8];
+    bit [63:0] passing [8];
+    bit [63:0] blocked [8];
+    bit [63:0] pad_blocked [8];
+    bit [63:0] filler [$];
+    int        start;
+    int        lanes;
+    int        fillers;
+    completion_delay = 8;
+    for (int slot = 0; slot < tracker_entries + 8; slot++) begin
+      // then entry 0 of one handler at a time, so its grant is uncontended
+      lanes   = slot < tracker_entries ? 8 : 1;
+      fillers = slot < tracker_entries ? slot : 0;
+      start = descriptor_count;
+      filler.delete();
+      for (int n = 0; n < lanes; n++) begin
+        int h;
+        h = lanes == 8 ? n : slot - tracker_entries;
+        for (int f = 0; f < fillers; f++) begin
+          filler.push_back(make_command(f % 2, 0, 1, (h + 4) % 8, 64, 256 * f, 'h10_0000 + 4096 * f));
+          send_held(h, filler[$]);
+        end
+        parked[h]  = make_command(0, 0, 0, h, 64, 4096, 'h80000 + 4096 * slot);
+        passing[h] = make_command(1, 0, 2, (h + 4) % 8, 64, 2048, 'h40000 + 4096 * slot);
+        blocked[h] = make_command(2, 0, 2, h, 64, 12288, 'h80000 + 4096 * slot + 32);
+        pad_blocked[h] = make_command(0, 0, 3, (h + 2) % 8, 64, 4096 + 32, 'h60000 + 4096 * slot);
+        send_held(h, parked[h]);
+      end
+      while (descriptor_count < start + lanes * (fillers + 1) && cycle < 400000)
+        clocks(1);
+      foreach (filler[n])
+        release_command(filler[n]);
+      for (int n = 0; n < lanes; n++) begin
+        int h;
+        h = lanes == 8 ? n : slot - tracker_entries;
+        send_queue[h].push_back(passing[h]);
+      end
+      // the overlapping command is checked only after the passing one was inserted
+      clocks(40);
+      for (int n = 0; n < lanes; n++) begin
+        int h;
+        h = lanes == 8 ? n : slot - tracker_entries;
+        send_queue[h].push_back(blocked[h]);
+        send_queue[h].push_back(pad_blocked[h]);
+      end
+      clocks(150);
+      for (int n = 0; n < lanes; n++) begin
+        int h;
+        h = lanes == 8 ? n : slot - tracker_entries;
+        if (!issued(passing[h]))
+          fail($sformatf("handler %0d slot %0d disjoint command held behind a parked one", h, slot));
+        if (issued(blocked[h]) || issued(pad_blocked[h]))
+          fail($sformatf("handler %0d slot %0d command issued over a parked overlapping one", h, slot));
+        release_command(parked[h]);
+        for (int k = 0; k < 4; k++)
+          send_marker(h, k);
+      end
+      drain(5000);
+    end
+  endtask
+
+  // Fence on window offset 0 behind an earlier command, then a disjoint
+  // command at offset 4096, then a second fence.
+  task automatic run_fence_order();
+    bit [63:0] earlier [8];
+    bit [63:0] fence [8];
+    bit [63:0] after [8];
+    bit [63:0] closing [8];
+    completion_delay = 8;
+    for (int h = 0; h < 8; h++) begin
+      earlier[h] = make_command(1, 0, 0, h, 64, 2048, 'h10_0000);
+      fence[h]   = make_command(0, 1, 0, h, 64, 0, 0);
+      after[h]   = make_command(0, 0, 0, h, 64, 1024, 4096);
+      closing[h] = make_command(2, 1, 1, h, 64, 3072, 8192);
+      send_held(h, earlier[h]);
+      send_held(h, fence[h]);
+      send_held(h, after[h]);
+    end
+    clocks(100);
+    for (int h = 0; h < 8; h++) begin
+      if (!issued(earlier[h]))
+        fail($sformatf("handler %0d first command not issued", h));
+      if (issued(fence[h]))
+        fail($sformatf("handler %0d fence issued with an earlier command outstanding", h));
+      release_command(earlier[h]);
+    end
+    for (int h = 0; h < 8; h++) begin
+      wait_issued(fence[h], 200);
+      wait_issued(after[h], 200);
+      send_queue[h].push_back(closing[h]);
+    end
+    clocks(100);
+    for (int h = 0; h < 8; h++) begin
+      if (issued(closing[h]))
+        fail($sformatf("handler %0d second fence issued with commands outstanding", h));
+      release_command(fence[h]);
+      release_command(after[h]);
+      send_marker(h, 0);
+      send_marker(h, 1);
+    end
+    drain(5000);
   endtask
 
   task automatic run_bursts();
@@ -627,11 +1033,269 @@ module dce_tb;
     apb_write_check(ADDR_REJECT_COUNT, 0);
     expected_rejects = 0;
     check_reject_registers();
+    run_register_errors();
+  endtask
+
+  task automatic run_register_errors();
+    bit [11:0] unmapped [10] = '{12'h00C, 12'h028, 12'h03C, 12'h048, 12'h07C, 12'h0F0, 12'h0F4, 12'h10C, 12'h200, 12'hFFC};
+    bit [11:0] read_only [7] = '{ADDR_ID, ADDR_STATUS, ADDR_BIST_STATUS, ADDR_SIGNATURE, ADDR_SIGNATURE + 12'h06C,
+                                 ADDR_LAST_REJECT, ADDR_LAST_REJECT};
+    bit [31:0] bad_commands [5] = '{32'd0, 32'd3, 32'd4, 32'h101, 32'hFFFF_FFFF};
+    bit [31:0] value;
+
+    // a rejected command leaves LAST_REJECT holding something to compare
+    send(6, 0, 0, 1, 9, 64, 0, 0);
+    send_marker(6, 1);
+    drain(2000);
+    foreach (unmapped[n]) begin
+      apb_expect_error(0, unmapped[n], 0);
+      apb_expect_error(1, unmapped[n], 32'hFFFF_FFFF);
+    end
+    foreach (read_only[n])
+      apb_expect_error(1, read_only[n], 32'h0000_0000);
+    apb_read(ADDR_ID, value);
+    if (value != id_value)
+      fail($sformatf("ID %h after write", value));
+    apb_read(ADDR_STATUS, value);
+    if (!value[0])
+      fail("enable lost after write to STATUS");
+    check_reject_registers();
+
+    // bad table commands must not touch the table
+    apb_write_check(ADDR_WIN_INDEX, 1);
+    apb_write_check(ADDR_WIN_DATA0, 32'hDEAD_0000);
+    apb_write_check(ADDR_WIN_DATA1, 32'h0BAD_0BAD);
+    apb_write_check(ADDR_WIN_DATA2, 32'h0000_0040);
+    apb_write_check(ADDR_WIN_DATA3, 32'h0000_0000);
+    foreach (bad_commands[n])
+      apb_expect_error(1, ADDR_WIN_COMMAND, bad_commands[n]);
+    for (int n = 0; n < 4; n++)
+      send(6, n % 3, 0, 2, 1, 256, 512 * n, 4096 * n + 100);
+    send_marker(6, 2);
+    drain(2000);
+    check_reject_registers();
+    apb_read(ADDR_STATUS, value);
+    if (value != 32'd3)
+      fail($sformatf("STATUS %h with the engine enabled and idle", value));
+  endtask
+
+  // A host-write holds DMA tag 0 across a core reset, and its completion is
+  // returned with the engine disabled before the tag is reissued.
+  task automatic run_stale_after_reset();
+    bit [63:0] command;
+    bit [31:0] value;
+    int        index;
+    command = make_command(0, 0, 0, 0, 64, 0, 0);
+    send_held(0, command);
+    wait_issued(command, 100);
+    index = record_of(command);
+    if (records[index].tag != 0)
+      fail($sformatf("first host-write got DMA tag %0d", records[index].tag));
+    clocks(20);
+    core_reset($urandom_range(2, 10));
+    foreach (owed[p, k]) begin
+      owed[p][k].stale  = 1;
+      owed[p][k].status = 8'h81;
+    end
+    clear_model();
+    held.delete();
+    expected_stale = 0;
+    clocks(20);
+    apb_read(ADDR_CONTROL, value);
+    if (value[0])
+      fail("enable set after core reset");
+    foreach (owed[p, k])
+      owed[p][k].due = cycle;
+    while (owed[0].size() + owed[1].size() != 0)
+      clocks(1);
+    clocks(20);
+    apb_read(ADDR_STALE_COUNT, value);
+    if (value[15:0] != 1 || expected_stale != 1)
+      fail($sformatf("STALE_COUNT %0d after one stale completion", value[15:0]));
+    set_enable(1);
+
+    // counter 0 was not touched, so its marker posts at once and clean
+    send_marker(0, 0);
+    drain(200);
+
+    // the reissued tag 0 holds an overlapping command until its own completion
+    send_held(0, command);
+    send(0, 1, 0, 0, 0, 64, 1024, 32);
+    wait_issued(command, 100);
+    index = record_of(command);
+    if (records[index].tag != 0)
+      fail($sformatf("host-write after reset got DMA tag %0d", records[index].tag));
+    clocks(60);
+    release_command(command);
+    send_marker(0, 0);
+    drain(2000);
+    apb_read(ADDR_STALE_COUNT, value);
+    if (value[15:0] != 1)
+      fail($sformatf("STALE_COUNT %0d after the reissued tag completed", value[15:0]));
+    apb_write_check(ADDR_STALE_COUNT, 0);
+  endtask
+
+  // Completions of live tags are taken with the engine disabled
+  task automatic run_disabled_completions();
+    bit [63:0] commands [$];
+    bit [31:0] value;
+    completion_delay = 8;
+    for (int n = 0; n < 12; n++) begin
+      commands.push_back(make_command(n % 3, 0, 2, 3, 64, 512 * n, 4096 * n));
+      send_held(3, commands[$]);
+    end
+    send_marker(3, 2);
+    while (send_queue[3].size() != 0)
+      clocks(1);
+    clocks(60);
+    set_enable(0);
+    foreach (commands[n])
+      release_command(commands[n]);
+    drain(5000);
+    apb_read(ADDR_STALE_COUNT, value);
+    if (value[15:0] != 0)
+      fail($sformatf("STALE_COUNT %0d after completions with enable 0", value[15:0]));
+    apb_read(ADDR_STATUS, value);
+    if (value != 32'd2)
+      fail($sformatf("STATUS %h after drain with enable 0", value));
+    set_enable(1);
+  endtask
+
+  // Core register accesses while the core is in reset, and a CONTROL write
+  // hit by a short core reset at phases around its request.
+  task automatic run_reset_access();
+    bit [31:0] value;
+    bit        slverr;
+    bit        late_error;
+    real       offsets [14] = '{-1.9, -1.4, -0.8, -0.3, 0.4, 1.2, 2.3, 3.1, 3.7, 5.1, 8.6, 13.2, 19.7, 26.4};
+    int        hold;
+
+    fork
+      begin
+        #(0.3 * period_ns);
+        core_pulse(500);
+      end
+      begin
+        clocks(40);
+        apb_expect_error(0, ADDR_CONTROL, 0);
+        apb_expect_error(1, ADDR_CONTROL, 1);
+        apb_expect_error(0, ADDR_STALE_COUNT, 0);
+        apb_expect_error(1, ADDR_WIN_COMMAND, 2);
+        apb_read(ADDR_ID, value);
+        if (value != id_value)
+          fail($sformatf("ID %h during core reset", value));
+        apb_write_check(ADDR_WIN_INDEX, 5);
+      end
+    join
+    clear_model();
+    clocks(40);
+    apb_read(ADDR_CONTROL, value);
+    if (value[0])
+      fail("CONTROL write during core reset was performed");
+
+    foreach (offsets[n]) begin
+      hold = 1 + n % 4;
+      fork
+        apb_access(1, ADDR_CONTROL, 1, value, slverr);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #(10.0 + offsets[n]);
+          core_pulse(hold);
+        end
+      join
+      clear_model();
+      clocks(60);
+      apb_access(0, ADDR_CONTROL, 0, value, late_error);
+      if (late_error)
+        fail($sformatf("CONTROL read after reset at %0.1f ns ended with slverr", offsets[n]));
+      if (value[0])
+        fail($sformatf("CONTROL write with core reset at %0.1f ns, hold %0d, enabled the engine", offsets[n], hold));
+      if (offsets[n] < 0 && !slverr)
+        fail($sformatf("CONTROL write pending across core reset at %0.1f ns ended without slverr", offsets[n]));
+    end
+  endtask
+
+  // Each reset alone at a random phase in traffic, with an access right after
+  task automatic run_reset_phases();
+    bit [31:0] value;
+    bit        slverr;
+    for (int n = 0; n < 3; n++) begin
+      set_enable(1);
+      completion_delay = 30;
+      error_percent    = 10;
+      random_traffic(6, 300);
+      clocks($urandom_range(50, 300));
+      hold_completions = 1;
+      core_reset($urandom_range(1, 12));
+      foreach (owed[p, k])
+        owed[p][k].stale = 1;
+      clear_model();
+      expected_stale   = 0;
+      hold_completions = 0;
+      apb_access(0, ADDR_CONTROL, 0, value, slverr);
+      if (!slverr && value[0])
+        fail("enable set in first access after core reset");
+      while (owed[0].size() + owed[1].size() != 0)
+        clocks(1);
+      clocks(20);
+      apb_read(ADDR_STALE_COUNT, value);
+      if (value[15:0] != expected_stale)
+        fail($sformatf("STALE_COUNT %0d expected %0d", value[15:0], expected_stale));
+      apb_write_check(ADDR_STALE_COUNT, 0);
+
+      set_enable(1);
+      random_traffic(6, 300);
+      clocks($urandom_range(50, 300));
+      fork
+        apb_access(0, ADDR_STATUS, 0, value, slverr);
+        begin
+          #($urandom_range(1, 400) / 10.0 + 0.05);
+          presetn = 0;
+          repeat ($urandom_range(1, 4)) @(posedge pclk);
+          #($urandom_range(1, 99) / 10.0 + 0.05);
+          presetn = 1;
+        end
+      join
+      apb_access(0, ADDR_CONTROL, 0, value, slverr);
+      if (slverr || value != 1)
+        fail($sformatf("first access after APB reset: CONTROL %h slverr %0d", value, slverr));
+      apb_read(ADDR_WIN_INDEX, value);
+      if (value != 0)
+        fail("WIN_INDEX not cleared by APB reset");
+      drain(100000);
+    end
+    error_percent = 0;
+  endtask
+
+  // Descriptors held in the egress by a stalled fabric are lost with the reset
+  task automatic run_egress_reset();
+    int count;
+    set_enable(1);
+    stall_ports = 1;
+    for (int h = 0; h < 8; h++)
+      for (int n = 0; n < 3; n++)
+        send(h, (h + n) % 3, 0, 0, h, 300, 1024 * n, 4096 * n);
+    clocks(100);
+    count = descriptor_count;
+    core_reset(4);
+    clear_model();
+    clocks(10);
+    stall_ports = 0;
+    clocks(200);
+    if (descriptor_count != count)
+      fail($sformatf("%0d descriptors left the egress after a core reset", descriptor_count - count));
+    set_enable(1);
+    random_traffic(4, 300);
+    drain(100000);
   endtask
 
   task automatic run_resets();
     bit [31:0] value;
     bit slverr;
+    run_stale_after_reset();
+    run_disabled_completions();
+
     // core reset mid-traffic with completions owed
     completion_delay = 200;
     random_traffic(20, 300);
@@ -673,7 +1337,7 @@ module dce_tb;
     @(negedge pclk);
     presetn = 1;
     apb_access(0, ADDR_ID, 0, value, slverr);
-    if (!slverr && value != 32'hDCE0_0108)
+    if (slverr || value != id_value)
       fail($sformatf("ID %h in first access after APB reset", value));
     apb_read(ADDR_WIN_INDEX, value);
     if (value != 0)
@@ -689,6 +1353,9 @@ module dce_tb;
     set_enable(1);
     random_traffic(5, 200);
     drain(100000);
+    run_reset_access();
+    run_reset_phases();
+    run_egress_reset();
   endtask
 
   task automatic run_bist();
@@ -771,6 +1438,36 @@ module dce_tb;
         fail($sformatf("window %0d length read back %h", w, value));
     end
     drain(100000);
+
+    // staged words are changed only by a table read
+    apb_write_check(ADDR_WIN_INDEX, 21);
+    apb_write_check(ADDR_WIN_COMMAND, 2);
+    apb_read(ADDR_WIN_DATA1, value);
+    if (value != window_word0[21][63:32])
+      fail($sformatf("window 21 word 0 high read back %h", value));
+    apb_read(ADDR_WIN_DATA3, value);
+    if (value != window_word1[21][28:25])
+      fail($sformatf("window 21 permissions read back %h", value));
+    apb_write_check(ADDR_WIN_DATA0, 32'h1357_9BDF);
+    apb_write_check(ADDR_WIN_DATA1, 32'h2468_ACE0);
+    apb_write_check(ADDR_WIN_DATA2, 32'h0012_3456);
+    apb_write_check(ADDR_WIN_DATA3, 32'h0000_0005);
+    apb_read(ADDR_CONTROL, value);
+    apb_write_check(ADDR_STALE_COUNT, 0);
+    apb_read(ADDR_STATUS, value);
+    apb_read(ADDR_WIN_DATA0, value);
+    if (value != 32'h1357_9BDF)
+      fail($sformatf("WIN_DATA0 %h after core accesses", value));
+    apb_read(ADDR_WIN_DATA1, value);
+    if (value != 32'h2468_ACE0)
+      fail($sformatf("WIN_DATA1 %h after core accesses", value));
+    apb_read(ADDR_WIN_DATA2, value);
+    if (value != 32'h0012_3456)
+      fail($sformatf("WIN_DATA2 %h after core accesses", value));
+    apb_read(ADDR_WIN_DATA3, value);
+    if (value != 32'h0000_0005)
+      fail($sformatf("WIN_DATA3 %h after core accesses", value));
+
     for (int h = 0; h < 8; h++)
       send(h, h % 3, 0, 0, 20 + h % 4, 200, h * 2048, 1000);
     for (int h = 0; h < 8; h++)
@@ -778,23 +1475,46 @@ module dce_tb;
     drain(10000);
   endtask
 
+  // Two held host-writes, one on each scoreboard bank of the DMA port, while
+  // the ring wraps under single-burst traffic from the other handlers.
   task automatic run_tagwrap();
+    bit [63:0] lower;
+    bit [63:0] upper;
+    int        index;
+    int        start;
     completion_delay = 10;
-    send(0, 0, 0, 0, 0, 64, 0, 0);
-    wait (records.size() == 1);
-    slow_tag_record = 0;
-    for (int n = 0; n < 400; n++)
+    lower = make_command(0, 0, 0, 0, 64, 0, 0);
+    upper = make_command(0, 0, 3, 0, 64, 1024, 8192);
+    send_held(0, lower);
+    wait_issued(lower, 100);
+    for (int n = 0; n < 150; n++)
+      send(1 + n % 7, 0, 0, 1, 1 + n % 7, 64, (1 + n % 7) * 2048 + (n % 16) * 64, n * 64);
+    wait (descriptor_count >= 151);
+    send_held(0, upper);
+    wait_issued(upper, 100);
+    index = record_of(upper);
+    if (records[index].tag < 128)
+      fail($sformatf("second held command got tag %0d, not in the upper bank", records[index].tag));
+    for (int n = 150; n < 1000; n++)
       send(1 + n % 7, 0, 0, 1, 1 + n % 7, 64, (1 + n % 7) * 2048 + (n % 16) * 64, n * 64);
     for (int h = 1; h < 8; h++)
       send_marker(h, 1);
-    wait (descriptor_count >= 401);
+
+    // the held tags must not slow the ring
+    wait (descriptor_count >= 300);
+    start = descriptor_count;
+    clocks(500);
+    $display("FIGURE tagwrap_rate_pct %0.2f", 100.0 * (descriptor_count - start) / 500.0);
+    if (descriptor_count - start < 490)
+      fail($sformatf("%0d descriptors in 500 cycles with two tags held", descriptor_count - start));
+    wait (descriptor_count >= 1002);
     clocks(200);
     if (markers_left() != 0)
-      fail("traffic stalled behind the slow tag");
-    foreach (owed[0][k])
-      if (owed[0][k].record == 0)
-        owed[0][k].due = cycle;
+      fail("traffic stalled behind the held tags");
+    release_command(lower);
+    release_command(upper);
     send_marker(0, 0);
+    send_marker(0, 3);
     drain(10000);
   endtask
 
@@ -822,6 +1542,11 @@ module dce_tb;
     rst_n   = 1;
     presetn = 1;
     clocks(10);
+    armed = 1;
+    apb_read(ADDR_ID, id_value);
+    tracker_entries = id_value[7:0];
+    if (id_value[31:8] != 24'hDCE0_01 || tracker_entries < 6 || tracker_entries > 12)
+      fail($sformatf("ID %h", id_value));
     load_windows();
     set_enable(1);
     apb_read(ADDR_STATUS, value);

@@ -1,0 +1,125 @@
+# ============================================================================
+# cts.tcl : group clock trees, SRAM clock taps, setup and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+read_db $build/repair.odb
+
+set fast_libs {}
+foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
+define_corners slow fast
+foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+source $platform/setRC.tcl
+read_sdc $root/constraints/func.sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the trees
+# ----------------------------------------------------------------------------
+# Each SRAM is hung on its tree one level above the registers after the tree
+# is built, which takes its clock pin about one buffer ahead of them.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "CLOCK" && ![regexp {^(clk|wclk|rclk)$} [[$term getMTerm] getName]]} { continue }
+    set net [$term getNet]
+    if {$net eq "NULL"} { continue }
+    lappend sram_pins [list $inst [[$term getMTerm] getName] [$net getName]]
+    $term disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunks run, not at the platform's
+# default resistance.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list $clock_buffers -sink_clustering_enable \
+  -balance_levels -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+proc tree_buffers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal] || ![$term isInputSignal]} { continue }
+      set inst [$term getInst]
+      if {![string match *BUF* [[$inst getMaster] getName]]} { continue }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found [list $inst [$term getNet] [$out getNet]]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc drives_flops {net} {
+  foreach term [$net getITerms] {
+    if {[string match SDFH* [[[$term getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set taps [open $build/sram_taps.rpt w]
+foreach entry $sram_pins {
+  lassign $entry inst pin root_name
+  set root   [$block findNet $root_name]
+  set box    [$inst getBBox]
+  set best   ""
+  set reach  -1
+  foreach buffer [tree_buffers $root] {
+    lassign $buffer cell input output
+    if {![drives_flops $output]} { continue }
+    set place [[lindex $buffer 0] getBBox]
+    set distance [expr {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])}]
+    if {$reach < 0 || $distance < $reach} {
+      set best  $input
+      set reach $distance
+    }
+  }
+  if {$best eq ""} { set best $root }
+  [$inst findITerm $pin] connect $best
+  puts $taps [format "%-40s %-5s %s" [$inst getName] $pin [$best getName]]
+}
+close $taps
+
+# ----------------------------------------------------------------------------
+# Repair with propagated clocks
+# ----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold is fixed with the kit's delay cells, which synthesis may not use.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $build/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $build/cts_hold_paths.rpt
+report_tns -digits 1 > $build/cts.rpt
+report_wns -digits 1 >> $build/cts.rpt
+report_worst_slack -min -digits 1 >> $build/cts.rpt
+report_design_area >> $build/cts.rpt
+write_db $build/cts.odb

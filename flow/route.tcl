@@ -1,0 +1,39 @@
+# ============================================================================
+# route.tcl : global and detailed routing on M2 to M7
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+read_db $build/hold.odb
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+source $platform/setRC.tcl
+read_sdc $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Filler goes in before routing, so the router sees the final rows.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals stay on M2 to M7, clocks from M4 up, and M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns -digits 1 > $build/global_route.rpt
+report_tns -digits 1 >> $build/global_route.rpt
+write_db $build/global_route.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+write_db $build/route.odb
