@@ -16,7 +16,7 @@ OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 MODES       := func mbist shift
 MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
 
-.PHONY: kit synth floorplan pdn scan place repair modes check check-cases clean
+.PHONY: kit synth floorplan pdn scan place stitch repair cts hold route finish gds modes check check-cases clean
 
 # A stage that fails leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
@@ -44,7 +44,13 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb $(BUILD)/check_floorplan.done
+stitch: $(BUILD)/stitch.odb
 repair: $(BUILD)/repair.odb $(BUILD)/check_repair.done
+cts: $(BUILD)/cts.odb
+hold: $(BUILD)/hold.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(KIT)/.done $(RTL) flow/synth.tcl flow/config.tcl
 	mkdir -p $(BUILD)
@@ -62,8 +68,29 @@ $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl
 $(BUILD)/place.odb: $(BUILD)/scan.odb flow/place.tcl
 	/usr/bin/time -f "place %e s" -o $(BUILD)/place.time $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
-$(BUILD)/repair.odb: $(BUILD)/place.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) flow/place_repair.tcl
+$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/scan_stitch.tcl
+	/usr/bin/time -f "stitch %e s" -o $(BUILD)/stitch.time $(OPENROAD) -log $(BUILD)/stitch.log flow/scan_stitch.tcl
+
+$(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) flow/place_repair.tcl
 	/usr/bin/time -f "repair %e s" -o $(BUILD)/repair.time $(OPENROAD) -log $(BUILD)/repair.log flow/place_repair.tcl
+
+$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done flow/cts.tcl
+	/usr/bin/time -f "cts %e s" -o $(BUILD)/cts.time $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+
+$(BUILD)/hold.odb: $(BUILD)/cts.odb flow/hold_shift.tcl
+	/usr/bin/time -f "hold %e s" -o $(BUILD)/hold.time $(OPENROAD) -log $(BUILD)/hold.log flow/hold_shift.tcl
+
+$(BUILD)/route.odb: $(BUILD)/hold.odb flow/route.tcl
+	/usr/bin/time -f "route %e s" -o $(BUILD)/route.time $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl
+	/usr/bin/time -f "finish %e s" -o $(BUILD)/finish.time $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef" \
+	  -rd gds="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)"
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
@@ -85,13 +112,14 @@ $(BUILD)/check_repair.done: $(BUILD)/repair.odb scripts/check_floorplan.tcl flow
 
 check: $(BUILD)/check_floorplan.done modes
 
-# Expected failure: the target passes only when check_floorplan rejects the broken copy, for both reasons.
-check-cases: $(BUILD)/place.odb
+# Expected failure: the target passes only when check_floorplan rejects the broken copy, for all three reasons.
+check-cases: $(BUILD)/stitch.odb
 	$(OPENROAD) -log $(BUILD)/case_bad.log tests/cases/bad_floorplan.tcl
-	if CHECK_ODB=$(BUILD)/case_bad.odb $(OPENROAD) -log $(BUILD)/case_check.log scripts/check_floorplan.tcl; then \
+	if CHECK_ODB=$(BUILD)/case_bad.odb CHECK_STAGE=stitch $(OPENROAD) -log $(BUILD)/case_check.log scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a rotated macro and a moved pin"; exit 1; fi
 	grep -q "stands R90" $(BUILD)/case_check.log
 	grep -q "cmd_data\[0\] is on the south edge" $(BUILD)/case_check.log
+	grep -q "chain 7 forks" $(BUILD)/case_check.log
 
 clean:
 	rm -rf $(BUILD)
@@ -99,15 +127,17 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci ci-flow
+.PHONY: ci ci-function ci-flow
 
-ci:
-	signoff run signoff/dce.toml --only lock,design,bench --out build/ci/function
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/dce.toml --only lock,design,bench,mutants --out build/ci/function
 
 CI_FLOW := build/ci/flow
 
 ci-flow:
-	$(MAKE) place check BUILD=$(CI_FLOW) NUM_THREADS=$(NUM_THREADS)
-	signoff run signoff/dce.toml --early $(CI_FLOW)/place.odb --out $(CI_FLOW)/early
+	$(MAKE) place stitch check check-cases BUILD=$(CI_FLOW) NUM_THREADS=$(NUM_THREADS)
+	signoff run signoff/dce.toml --early $(CI_FLOW)/stitch.odb --out $(CI_FLOW)/early
 
 include model/Makefile.inc

@@ -130,11 +130,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 set_io_pin_constraint -pin_names {clk rst_n} -region top:[span [expr {$centre - 2.0}] [expr {$centre + 2.0}]]
 
-# South: host DMA west half, network east half
+# South: host DMA west of centre, network east of centre
+# Each port's pins are kept within 70 um, so that the ready pin reaches all of
+# its egress registers within its budget.
 set_io_pin_constraint -pin_names [concat dma_valid dma_ready dma_cpl_valid [bits dma_desc 0 127] [bits dma_cpl 0 15]] \
-  -region bottom:[span 1.0 [expr {$centre - 1.0}]]
+  -region bottom:[span [expr {$centre - 75.0}] [expr {$centre - 5.0}]]
 set_io_pin_constraint -pin_names [concat ntx_valid ntx_ready ntx_cpl_valid [bits ntx_desc 0 127] [bits ntx_cpl 0 15]] \
-  -region bottom:[span [expr {$centre + 1.0}] [expr {$die_right - 1.0}]]
+  -region bottom:[span [expr {$centre + 5.0}] [expr {$centre + 75.0}]]
 
 # West: APB, its clock and reset, test pins
 set west_names [concat pclk presetn apb_sel apb_enable apb_write apb_ready apb_slverr \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build/place.odb
+read_db $build/stitch.odb
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 source $platform/setRC.tcl
 read_sdc $root/constraints/func.sdc

@@ -12,38 +12,7 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Flops by clock group
 # ----------------------------------------------------------------------------
-# The group is found by walking each flop's clock back through any clock gate
-# to its group's clock mux. The pclk mux shifts on scan_clk0, so group 0.
-proc clock_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return [$term getInst] }
-  }
-  return NULL
-}
-
-# Each clock net is traced once, since the group nets have thousands of pins.
-proc clock_group {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set key [$net getName]
-  if {[dict exists $::net_group $key]} { return [dict get $::net_group $key] }
-  set group [trace_group $net]
-  dict set ::net_group $key $group
-  return $group
-}
-
-proc trace_group {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "NULL"} { break }
-    set name [$driver getName]
-    if {[regexp {u_clock_mux_(\d)} $name -> group]} { return $group }
-    if {[regexp {u_clock_mux_pclk} $name]} { return 0 }
-    set net [[$driver findITerm CLK] getNet]
-  }
-  error "no clock group found for net [$net getName]"
-}
-
-set net_group [dict create]
+source [file join [file dirname [info script]] scan_groups.tcl]
 
 set core        [$block getCoreArea]
 set middle      [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -54,7 +23,7 @@ foreach group {0 1 2 3} { set flops($group) {} }
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
   # Reset synchronizers stay off the chains.
-  if {[regexp {u_(core|apb)_reset_sync\.} [$inst getName]]} {
+  if {[regexp {^u_(core|apb)_reset_sync\.} [$inst getName]]} {
     incr excluded
     continue
   }

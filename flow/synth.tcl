@@ -30,6 +30,14 @@ read_slang --no-implicit-memories --top $top {*}$sources
 # Generic synthesis
 # ----------------------------------------------------------------------------
 hierarchy -check -top $top
+hierarchy -check -top $top
+yosys proc
+
+# Each lane and each BIST collar registers its own copy of the broadcast buses
+# beside its logic. Equal registers would otherwise be merged into one flop
+# that drives every lane or SRAM across the die.
+setattr -set keep 1 w:u_lane_* w:*_collar.* %u %ci1 t:$*dff* %i
+
 synth -top $top -flatten -run :fine
 opt -purge
 
@@ -46,7 +54,9 @@ dfflibmap -liberty $kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_
 opt
 set liberty_args {}
 foreach lib $slow_libs { lappend liberty_args -liberty $lib }
-abc {*}$liberty_args {*}$dont_use_args -D 1000
+# The delay target sits below the period, so ABC restructures the compares
+# and adders that lead the placed paths instead of leaving ripple chains.
+abc {*}$liberty_args {*}$dont_use_args -D 450
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero

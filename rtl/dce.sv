@@ -55,6 +55,7 @@ module dce #(
   logic [3:0] clock_group;
   logic       clock_apb;
   logic       core_rst;
+  logic       core_port_rst;
   logic       apb_rst;
 
   dce_clock_mux u_clock_mux_0 (.clock_functional(clk), .clock_test(scan_clk0), .select(test_mode), .clock_out(clock_group[0]));
@@ -73,14 +74,16 @@ module dce #(
     .clk         (clock_group[0]),
     .reset_n_pin (rst_n),
     .test_mode   (test_mode),
-    .reset       (core_rst)
+    .reset       (core_rst),
+    .reset_port  (core_port_rst)
   );
 
   dce_reset_sync u_apb_reset_sync (
     .clk         (clock_apb),
     .reset_n_pin (presetn),
     .test_mode   (test_mode),
-    .reset       (apb_rst)
+    .reset       (apb_rst),
+    .reset_port  ()
   );
 
   // --------------------------------------------------------------------------
@@ -387,8 +390,8 @@ module dce #(
     .bist_fail      (collar_fail[7])
   );
 
-  assign cmd_ready = lane_cmd_ready & {8{~core_rst}};
-  assign evt_valid = lane_evt_valid & {8{~core_rst}};
+  assign cmd_ready = lane_cmd_ready & {8{~core_port_rst}};
+  assign evt_valid = lane_evt_valid & {8{~core_port_rst}};
 
   // --------------------------------------------------------------------------
   // Arbiter
@@ -555,6 +558,7 @@ module dce #(
   dce_egress u_egress_dma (
     .clk             (clock_group[2]),
     .rst             (core_rst),
+    .test_mode       (test_mode),
     .push            (dma_push),
     .descriptor      (dma_descriptor),
     .space           (dma_space),
@@ -567,6 +571,7 @@ module dce #(
   dce_egress u_egress_ntx (
     .clk             (clock_group[2]),
     .rst             (core_rst),
+    .test_mode       (test_mode),
     .push            (ntx_push),
     .descriptor      (ntx_descriptor),
     .space           (ntx_space),
@@ -576,8 +581,8 @@ module dce #(
     .idle            (ntx_egress_idle)
   );
 
-  assign dma_valid = dma_port_valid & ~core_rst;
-  assign ntx_valid = ntx_port_valid & ~core_rst;
+  assign dma_valid = dma_port_valid & ~core_port_rst;
+  assign ntx_valid = ntx_port_valid & ~core_port_rst;
 
   // --------------------------------------------------------------------------
   // Scoreboard

@@ -5,6 +5,7 @@
 module dce_egress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         push,
   input  logic [127:0] descriptor,
   output logic         space,
@@ -16,7 +17,7 @@ module dce_egress (
 
   logic         output_valid;
   logic [127:0] output_descriptor;
-  logic [1:0][127:0] skid_descriptor;
+  logic [127:0] skid_head;
   logic [1:0]   skid_count;
   logic         skid_read_pointer;
   logic         skid_write_pointer;
@@ -45,13 +46,23 @@ module dce_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      if (skid_count != 2'd0) begin
-        output_descriptor <= skid_descriptor[skid_read_pointer];
-      end else begin
-        output_descriptor <= descriptor;
-      end
+  // port_ready reaches the register enables only through these clock gates,
+  // so the pin drives three gate inputs instead of 384 enable muxes.
+  logic       output_clock;
+  logic [1:0] skid_clock;
+
+  dce_clock_gate u_output_gate (
+    .clock_in    (clk),
+    .enable      (load_output),
+    .test_enable (test_mode),
+    .clock_out   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (skid_count != 2'd0) begin
+      output_descriptor <= skid_head;
+    end else begin
+      output_descriptor <= descriptor;
     end
   end
 
@@ -74,11 +85,24 @@ module dce_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_descriptor[skid_write_pointer] <= descriptor;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+
+    dce_clock_gate u_skid_gate (
+      .clock_in    (clk),
+      .enable      (skid_push & (skid_write_pointer == 1'(entry))),
+      .test_enable (test_mode),
+      .clock_out   (skid_clock[entry])
+    );
+
+    logic [127:0] word;
+
+    always_ff @(posedge skid_clock[entry]) begin
+      word <= descriptor;
     end
+
   end
+
+  assign skid_head = skid_read_pointer ? g_skid[1].word : g_skid[0].word;
 
   // ----------------------------------------------------------------------------
   // Space flag
@@ -95,7 +119,7 @@ module dce_egress (
   // ----------------------------------------------------------------------------
   // Port
   // ----------------------------------------------------------------------------
-  assign port_valid      = output_valid & ~rst;
+  assign port_valid      = output_valid;
   assign port_descriptor = output_descriptor;
   assign idle            = ~output_valid & (skid_count == 2'd0);
 

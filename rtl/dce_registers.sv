@@ -60,6 +60,7 @@ module dce_registers (
   typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
+    SELECT,
     DECODE,
     TABLE,
     RELEASE
@@ -115,7 +116,12 @@ module dce_registers (
   // --------------------------------------------------------------------------
   assign signature_hit   = (access_address[11:7] == 5'b00001) && (access_address[6:3] < 4'd14) && (access_address[1:0] == 2'b00);
   assign signature_index = access_address[6:3];
-  assign signature_word  = bist_signature[signature_index];
+
+  // The signatures come from collars across the die, so the selected word is
+  // registered for one cycle ahead of the decode.
+  always_ff @(posedge clk) begin
+    signature_word <= bist_signature[signature_index];
+  end
 
   always_comb begin
     read_value  = 32'd0;
@@ -207,11 +213,15 @@ module dce_registers (
         // once into this domain and decoded from the copies on the next edge.
         IDLE: begin
           if (request_sync) begin
-            state          <= DECODE;
+            state          <= SELECT;
             access_write   <= request_write;
             access_address <= request_address;
             access_wdata   <= request_wdata;
           end
+        end
+
+        SELECT: begin
+          state <= DECODE;
         end
 
         DECODE: begin

@@ -186,5 +186,84 @@ foreach inst [$block getInsts] {
   if {[string match DFFHQN* [[$inst getMaster] getName]]} { fail "[$inst getName] has no scan flop" }
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains, once stitched
+# ----------------------------------------------------------------------------
+# Each chain is followed from its scan input through SI pins and any repair
+# buffers to its scan output.
+proc chain_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set pin  [[$term getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend loads $inst
+    } elseif {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend loads {*}[chain_loads [$out getNet]] }
+      }
+    }
+  }
+  return $loads
+}
+
+proc reaches_port {net name} {
+  foreach port [$net getBTerms] { if {[$port getName] eq $name} { return 1 } }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $name]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+if {$stage ne "place"} {
+  source [file join [file dirname [info script]] .. flow scan_groups.tcl]
+  set on_chain [dict create]
+  set lengths  {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "scan_in\[$chain\] drives no chain"; continue }
+    set net    [$port getNet]
+    set length 0
+    set last   ""
+    while {1} {
+      set loads [chain_loads $net]
+      if {[llength $loads] == 0} { break }
+      if {[llength $loads] > 1} { fail "chain $chain forks after $length flops"; break }
+      set flop [lindex $loads 0]
+      if {[dict exists $on_chain [$flop getName]]} { fail "chain $chain loops at [$flop getName]"; break }
+      dict set on_chain [$flop getName] $chain
+      if {[clock_group $flop] != $chain / 4} { fail "chain $chain leaves group [expr {$chain / 4}] at [$flop getName]" }
+      set last $flop
+      incr length
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} { break }
+    }
+    if {$last eq "" || ![reaches_port $net "scan_out\\\[$chain\\\]"]} { fail "chain $chain does not end on scan_out\[$chain\]" }
+    if {$last ne "" && [regexp {_sync\.stage_first} [$last getName]]} { fail "chain $chain ends on a synchronizer's first stage" }
+    lappend lengths $length
+  }
+  puts "scan_chain_lengths $lengths"
+  foreach group {0 1 2 3} {
+    set part [lrange $lengths [expr {4 * $group}] [expr {4 * $group + 3}]]
+    if {[llength $part] == 4 && [tcl::mathfunc::max {*}$part] - [tcl::mathfunc::min {*}$part] > 2} {
+      fail "chains of group $group are not balanced: $part"
+    }
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set reset_sync [regexp {^u_(core|apb)_reset_sync\.} $name]
+    if {$reset_sync && [dict exists $on_chain $name]} { fail "reset synchronizer flop $name is on a chain" }
+    if {!$reset_sync && ![dict exists $on_chain $name]} { incr missing }
+  }
+  if {$missing > 0} { fail "$missing scan flops are on no chain" }
+}
+
 puts [format "failures          %d" $failures]
 if {$failures > 0} { exit 1 }

@@ -1,9 +1,9 @@
 # ============================================================================
-# bad_floorplan.tcl : placed design with a rotated macro and a moved pin
+# bad_floorplan.tcl : rotated macro, moved pin and crossed scan chain
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow config.tcl]
-read_db $build/place.odb
+read_db $build/stitch.odb
 set block [ord::get_db_block]
 
 # Queue SRAM of lane 0 turned to R90
@@ -26,6 +26,16 @@ foreach pin [[$block findBTerm {cmd_data\[0\]}] getBPins] {
   odb::dbBox_destroy $box
   set x [expr {([$die xMin] + [$die xMax]) / 2}]
   odb::dbBox_create $pin $layer $x [$die yMin] [expr {$x + $width}] [expr {[$die yMin] + $height}]
+}
+
+# First flop of chain 3 moved onto the scan input of chain 7
+set chain3 [[$block findBTerm {scan_in\[3\]}] getNet]
+set chain7 [[$block findBTerm {scan_in\[7\]}] getNet]
+foreach term [$chain3 getITerms] {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    $term disconnect
+    $term connect $chain7
+  }
 }
 
 write_db $build/case_bad.odb
