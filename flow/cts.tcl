@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list $clock_buffers -sink_clustering_enable \
-  -balance_levels -repair_clock_nets
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
@@ -100,6 +100,9 @@ close $taps
 # ----------------------------------------------------------------------------
 # Repair with propagated clocks
 # ----------------------------------------------------------------------------
+# The port delays are taken again against the built tree's mean arrival.
+set clock_tree_built 1
+read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] config.tcl]
 read_db $build/route.odb
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 source $platform/setRC.tcl
+set clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 

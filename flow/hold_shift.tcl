@@ -12,6 +12,7 @@ define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
 foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
 source $platform/setRC.tcl
+set clock_tree_built 1
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 

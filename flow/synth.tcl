@@ -30,7 +30,6 @@ read_slang --no-implicit-memories --top $top {*}$sources
 # Generic synthesis
 # ----------------------------------------------------------------------------
 hierarchy -check -top $top
-hierarchy -check -top $top
 yosys proc
 
 # Each lane and each BIST collar registers its own copy of the broadcast buses
@@ -44,8 +43,14 @@ opt -purge
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
-# No stock adder map, so ABC sees the adders as plain logic and maps them for delay.
-synth -top $top -run fine:check
+# Adders and compares take a Kogge-Stone carry network. The stock map gives
+# ripple carries, whose depth ABC cannot remove, and they led the placed paths.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+synth -top $top -run check:check
 set dont_use_args {}
 foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
 # Flops take the names of the registers they drive, which the reports and the mode constraints rely on.
@@ -54,8 +59,8 @@ dfflibmap -liberty $kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_
 opt
 set liberty_args {}
 foreach lib $slow_libs { lappend liberty_args -liberty $lib }
-# The delay target sits below the period, so ABC restructures the compares
-# and adders that lead the placed paths instead of leaving ripple chains.
+# The delay target sits below the period, so that ABC keeps the fast carry
+# networks instead of trading them back for area.
 abc {*}$liberty_args {*}$dont_use_args -D 450
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

@@ -36,12 +36,12 @@ name  = "fakeram7_128x64"
 model = ["sim/sram_fault_pkg.sv", "sim/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Power, bump feeds over the 302.508 x 79.110 um die
+# Power, bump feeds over the 314.496 x 82.080 um die
 # ----------------------------------------------------------------------------
 # One point on each M9 strap of the bump's net that its 16 um pad overlaps, as the pdn stage writes them.
 [power]
-sources.VDD = [["M9", 29.160, 14.555], ["M9", 19.160, 14.555], ["M9", 129.160, 14.555], ["M9", 119.160, 14.555], ["M9", 229.160, 14.555], ["M9", 219.160, 14.555], ["M9", 79.160, 64.555], ["M9", 69.160, 64.555], ["M9", 179.160, 64.555], ["M9", 169.160, 64.555], ["M9", 279.160, 64.555], ["M9", 269.160, 64.555]]
-sources.VSS = [["M9", 84.160, 14.555], ["M9", 74.160, 14.555], ["M9", 184.160, 14.555], ["M9", 174.160, 14.555], ["M9", 284.160, 14.555], ["M9", 274.160, 14.555], ["M9", 34.160, 64.555], ["M9", 24.160, 64.555], ["M9", 134.160, 64.555], ["M9", 124.160, 64.555], ["M9", 234.160, 64.555], ["M9", 224.160, 64.555]]
+sources.VDD = [["M9", 39.160, 16.040], ["M9", 29.160, 16.040], ["M9", 139.160, 16.040], ["M9", 129.160, 16.040], ["M9", 239.160, 16.040], ["M9", 229.160, 16.040], ["M9", 89.160, 66.040], ["M9", 79.160, 66.040], ["M9", 189.160, 66.040], ["M9", 179.160, 66.040], ["M9", 289.160, 66.040], ["M9", 279.160, 66.040]]
+sources.VSS = [["M9", 84.160, 16.040], ["M9", 74.160, 16.040], ["M9", 184.160, 16.040], ["M9", 174.160, 16.040], ["M9", 284.160, 16.040], ["M9", 274.160, 16.040], ["M9", 34.160, 66.040], ["M9", 24.160, 66.040], ["M9", 134.160, 66.040], ["M9", 124.160, 66.040], ["M9", 234.160, 66.040], ["M9", 224.160, 66.040]]
 
 # ----------------------------------------------------------------------------
 # Ports outside the specification's budgets
