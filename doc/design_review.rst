@@ -42,7 +42,7 @@ in the specification, as the table below shows.
 === ================================================================ ======== ==================================================== ==============================
 No  Failing case                                                     Severity Fix or reason for none                               Covered by
 === ================================================================ ======== ==================================================== ==============================
-R10 A counter returns to zero and posts its event before the         serious  Opcode 3 is an end-of-message marker, and an event   ``ordering``, ``workload``
+R10 A counter returns to zero and posts its event before the         serious  Opcode 3 is an end-of-message marker, and an event   ``latency``, ``workload``
     handler has sent the message's last command                               is posted only after a marker with the count zero
 R11 Clearing enable with commands outstanding drops their            serious  With enable at 0, completions of live tags are       ``resets``, ``bist``
     completions, so their tracker entries are never freed                     processed, and only non-live tags are dropped
@@ -54,5 +54,6 @@ R14 A short core reset lets the core side see an old APB request     serious  Th
     again, so an APB write is performed twice                                 one, and a pending request ends with ``apb_slverr``
 === ================================================================ ======== ==================================================== ==============================
 
-The uncontended latency is covered by ``+test=latency``. No review of later changes has been held
-beyond these two tables.
+The uncontended latency is covered by ``+test=latency``, whose event checks also sweep a
+two-command message across the cycle in which its first completion returns. No review of later
+changes has been held beyond these two tables.

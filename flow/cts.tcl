@@ -77,11 +77,11 @@ proc drives_flops {net} {
 set taps [open $build/sram_taps.rpt w]
 foreach entry $sram_pins {
   lassign $entry inst pin root_name
-  set root   [$block findNet $root_name]
+  set tree_root [$block findNet $root_name]
   set box    [$inst getBBox]
   set best   ""
   set reach  -1
-  foreach buffer [tree_buffers $root] {
+  foreach buffer [tree_buffers $tree_root] {
     lassign $buffer cell input output
     if {![drives_flops $output]} { continue }
     set place [[lindex $buffer 0] getBBox]
@@ -91,7 +91,7 @@ foreach entry $sram_pins {
       set reach $distance
     }
   }
-  if {$best eq ""} { set best $root }
+  if {$best eq ""} { set best $tree_root }
   [$inst findITerm $pin] connect $best
   puts $taps [format "%-40s %-5s %s" [$inst getName] $pin [$best getName]]
 }
