@@ -9,4 +9,14 @@ the SS corner in ``func``.
 Run         Stage  WNS       TNS        Hold      Overflow DRC count Area
 =========== ====== ========= ========== ========= ======== ========= ==========
 place_first repair -171.8 ps -197.1 ns  +13.3 ps  33,767   not run   13,968 um2
+me2         repair -134.3 ps -19.9 ns   not run   not run  not run   14,975 um2
+me3         repair -90.5 ps  -4.3 ns    not run   not run  not run   14,888 um2
+me4         repair -9.8 ps   -0.17 ns   not run   not run  not run   15,063 um2
+me4         cts    -13.6 ps  -0.05 ns   -6.1 ps   not run  not run   15,825 um2
+me4         hold   not run   not run    -0.3 ps   not run  not run   15,914 um2
 =========== ====== ========= ========== ========= ======== ========= ==========
+
+Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
+corner, in func after the tree and in shift after the shift repair; both follow a legalization that
+moved cells after the hold repair. The records are ``place_first.rst`` and ``place_closure.rst``. The
+overflow of place_first is from a trial global route outside the flow.

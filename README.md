@@ -1,44 +1,62 @@
 # Acklins-DCE
 
 Acklins-DCE is the handler DMA and put command engine of one cluster of an HPC NIC. Eight handler
-cores write 64-bit commands into their own queues; the engine orders them per handler, checks them
+cores write 64-bit commands into their own queues. The engine orders them per handler, checks them
 against a table of 128 windows, cuts them into burst descriptors for the host DMA and network
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-No layout exists yet, so this page carries no layout picture. The design is not signed off.
+![Placed layout after the clock tree, run me4](runs/layout.png)
+
+The picture shows the placed database of run me4 after the clock tree: eight queue SRAMs along the
+north edge, the window pair at the south centre and the scoreboard pairs south-west and south-east.
+
+The design is not signed off. It has been taken through placement, scan stitching, the clock trees
+and hold repair; routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup and hold | 1.0 ns, SS setup, SS and FF hold | not measured | no placed run |
-| Cells | at most 100,000, aim 50,000 | not measured | RTL incomplete |
-| Functional IR drop | 2.4% at peak | not measured | |
-| Shift IR drop | 3% | not measured | |
-| Burst rate, workload run | at least 99.9% | not measured | bench not run on the RTL |
-| First-burst latency | at most 10 cycles | not measured | bench not run on the RTL |
-| SLVT share of cells | at most 32% | not measured | |
-| Hold buffers | under 8% of cell area | not measured | |
-| Starting utilization | 54% | not measured on the design | |
+| Core clock, setup, placed | 1.0 ns at SS, WNS no worse than -50 ps | -9.8 ps WNS, -0.17 ns TNS | me4, d5b6f60 (`runs/place_closure.rst`) |
+| Core clock, setup, after the tree | 1.0 ns at SS | -13.6 ps WNS, -0.05 ns TNS, placement parasitics | me4, 1a7b033 |
+| Core clock, hold | FF, func and shift | -6.1 ps func, -0.3 ps shift, after legalization | me4, 1a7b033 |
+| Group trees | means within 20 ps | 536 to 551 ps, 14.8 ps apart | me4, `scripts/clock_groups.tcl` |
+| Cells | at most 100,000, aim 50,000 | 60,373 at synthesis, 73,076 after the tree | me4, d5b6f60 |
+| `TRACKER_ENTRIES` | 6 to 12, nearest 50,000 cells | 6 | `runs/synth_count.rst`, 8fd43f8 |
+| Burst rate, workload run | at least 99.9% | 100.0% | `make ci`, ecd755d |
+| First-burst latency | at most 10 cycles | 8 cycles | `make ci`, ecd755d |
+| Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | `make ci`, ecd755d |
+| Functional IR drop | 2.4% at peak | not measured | needs a routed run |
+| Shift IR drop | 3% | not measured | needs a routed run |
+| SLVT share of cells | at most 32% | 2.1% after the tree | me4, 1a7b033 |
+| Hold buffers | under 8% of cell area | 3.9%, 4,461 delay cells after func and shift repair | me4, 1a7b033 |
+| Starting utilization | 54% | 54.00%, die 314.496 x 82.080 um | me4, d5b6f60 |
 
 ## State of the work
 
-Written: the specification, interface and review documents under `doc/`, the mode constraints under
-`constraints/`, the flow scripts under `flow/` (synthesis to placement repair), the sign-off
-configuration, the testbench and reference model under `tb/`, the SRAM models under `sim/`, and the
-RTL of every unit except `dce_lane`, `dce_window` and `dce_scoreboard`. The top `rtl/dce.sv` names
-those three units, so the design does not build yet. The tracker model `model/tracker.m` exists and
-has not finished a run; `model/messages.m` is not written. Open items stand in `signoff/pending`.
+Closed: the specification, interface and review documents under `doc/`, the RTL of every unit, the
+testbench and reference model under `tb/`, the SRAM models under `sim/`, both Murphi models under
+`model/` (run by `make model`), the mode constraints under `constraints/`, and the flow from
+synthesis through placement, scan stitching, placement repair, the group clock trees and hold
+repair in func and shift. `make ci` passes.
+
+Open: routing, GDS and the whole sign-off run are not done. The route and finish stages are written
+(`flow/route.tcl`, `flow/finish.tcl`, `scripts/stream_gds.py`) but have not run to completion. The
+figures after the tree use placement parasitics, not extracted ones. Every open item stands in `signoff/pending` with its figure, and the runs are recorded
+in `runs/`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, rumur for `make model`, and the ASAP7 platform of
+OpenROAD, Verilator, Icarus Verilog, KLayout, rumur for `make model`, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Test command
 
     make ci
 
-This runs `signoff run signoff/dce.toml --only lock,design,bench`.
+This runs `signoff run signoff/dce.toml --only lock,design,bench,mutants`, then the flow from
+synthesis through global placement and scan stitching with its checks (`check_setup` in every mode,
+`check_floorplan`, and `make check-cases`, which shows `check_floorplan` rejecting a broken copy),
+and `signoff run --early` on the placed database.
