@@ -64,10 +64,13 @@ set_false_path -hold -from $reset_ports
 # clk: scan pins, west edge
 # ----------------------------------------------------------------------------
 # The stitched chains reach the scan inputs of clk flops here, and scan enable keeps them unselected. They stay
-# timed against clk with no outside delay, so that those pins keep both checks.
+# timed against clk with a 200 ps outside budget each way, so that those pins keep both checks. The last flop
+# of a chain also drives functional logic, so its output pin must not load that path beyond this budget.
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+set_input_delay  {*}$outside -max 200 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -67,6 +67,32 @@ driver = "BUFx2_ASAP7_75t_R"
 name   = "presetn"
 driver = "BUFx2_ASAP7_75t_R"
 
+# The chains are idle outside shift, so the scan pins are timed against clk
+# with a 200 ps outside budget there, and in shift against their group clock.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.2]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 5
+
 # In shift the functional pins are timed on the scan pins' 4 ns tester budget.
 [[timing.port]]
 name      = "cmd_*"
