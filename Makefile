@@ -125,6 +125,16 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+
+signoff: $(BUILD)/final.gds
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
+	signoff run signoff/dce.toml --record --out build/signoff/dce
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci ci-function ci-flow

@@ -18,20 +18,20 @@ and hold repair; routing, GDS and the whole sign-off run are not done yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, placed | 1.0 ns at SS, WNS no worse than -50 ps | -9.8 ps WNS, -0.17 ns TNS | me4, d5b6f60 (`runs/place_closure.rst`) |
-| Core clock, setup, after the tree | 1.0 ns at SS | -13.6 ps WNS, -0.05 ns TNS, placement parasitics | me4, 1a7b033 |
-| Core clock, hold | FF, func and shift | -6.1 ps func, -0.3 ps shift, after legalization | me4, 1a7b033 |
-| Group trees | means within 20 ps | 536 to 551 ps, 14.8 ps apart | me4, `scripts/clock_groups.tcl` |
-| Cells | at most 100,000, aim 50,000 | 60,373 at synthesis, 73,076 after the tree | me4, d5b6f60 |
+| Core clock, setup, placed | 1.0 ns at SS, WNS no worse than -50 ps | -7.1 ps WNS, -0.20 ns TNS | dce, 1ae31c2 (`runs/place_closure.rst`) |
+| Core clock, setup, after the tree | 1.0 ns at SS | -3.4 ps WNS, -8.5 ps TNS, placement parasitics | dce, 1ae31c2 |
+| Core clock, hold | FF, func and shift | -3.2 ps func, -1.3 ps shift, after legalization | dce, 1ae31c2 |
+| Group trees | means within 20 ps | 529 to 543 ps, 13.9 ps apart | dce, 1ae31c2, `scripts/clock_groups.tcl` |
+| Cells | at most 100,000, aim 50,000 | 60,373 at synthesis, 75,373 after hold repair | dce, 1ae31c2 |
 | `TRACKER_ENTRIES` | 6 to 12, nearest 50,000 cells | 6 | `runs/synth_count.rst`, 8fd43f8 |
 | Burst rate, workload run | at least 99.9% | 100.0% | `make ci`, ecd755d |
 | First-burst latency | at most 10 cycles | 8 cycles | `make ci`, ecd755d |
 | Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | `make ci`, ecd755d |
 | Functional IR drop | 2.4% at peak | not measured | needs a routed run |
 | Shift IR drop | 3% | not measured | needs a routed run |
-| SLVT share of cells | at most 32% | 2.1% after the tree | me4, 1a7b033 |
-| Hold buffers | under 8% of cell area | 3.9%, 4,461 delay cells after func and shift repair | me4, 1a7b033 |
-| Starting utilization | 54% | 54.00%, die 314.496 x 82.080 um | me4, d5b6f60 |
+| SLVT share of cells | at most 32% | 1.8% after hold repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
+| Hold buffers | under 8% of cell area | 3.7% after func and shift repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
+| Starting utilization | 54% | 54.00%, die 314.496 x 82.080 um | dce, 1ae31c2 |
 
 ## State of the work
 
