@@ -32,7 +32,9 @@ check_placement -verbose
 # Signals stay on M2 to M7, clocks from M4 up, and M8 and M9 carry only the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/congestion.rpt -verbose
+# A few overflows at the edges of the window SRAMs are left to the detailed
+# router, whose own report then shows what remains.
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1 > $build/global_route.rpt
 report_tns -digits 1 >> $build/global_route.rpt

@@ -17,11 +17,12 @@ me4         hold   not run   not run    -0.3 ps   not run  not run   15,914 um2
 dce         repair -7.1 ps   -0.20 ns   not run   not run  not run   not read
 dce         cts    -3.4 ps   -0.009 ns  -3.2 ps   not run  not run   not read
 dce         hold   not run   not run    -1.3 ps   not run  not run   not read
+dce         groute not read  not read   not read  106      not run   not read
 =========== ====== ========= ========== ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
 corner, in func after the tree and in shift after the shift repair; both follow a legalization that
 moved cells after the hold repair. Run dce is the flow's own ``make route BUILD=build/dce`` from a clean build folder at commit
-1ae31c2, which also buffers the test pins in placement repair. The records are ``place_first.rst``
-and ``place_closure.rst``. The
+1ae31c2, which also buffers the test pins in placement repair. The records are ``place_first.rst``,
+``place_closure.rst`` and ``route_first.rst``. The
 overflow of place_first is from a trial global route outside the flow.
