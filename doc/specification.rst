@@ -41,7 +41,9 @@ Unit               Copies Contents                                              
 ``TRACKER_ENTRIES`` (legal 6 to 12) sets the outstanding commands per handler. It was set once from
 the first synthesis to come nearest 50,000 cells, and never below 6 (section 5). The first synthesis
 gave 59,096 cells at 8 entries and 54,671 at 6, about 2,200 cells per entry, so the setting is 6, the
-lowest legal value. The ``ID`` register reads ``0xDCE0_0106``.
+lowest legal value. The ``ID`` register reads ``0xDCE0_0106``. Keeping each unit's own copies of the
+broadcast registers and mapping adders to fast carry networks later raised the count to 60,373 at 6
+entries.
 
 3. Pipeline and latency
 =======================
@@ -348,7 +350,8 @@ send a host-write on counter 0 (DMA tag 0), assert the core reset before its com
 enable bit again at once, send a second host-write on counter 0 (tag 0 again, because the ring
 restarts at 0), then return the completion of the first command. It frees the entry of the second
 command and decrements counter 0, and the true completion of the second command is counted stale.
-With the rule restored no error is found.
+With the rule restored no error is found. Both sequences are directed bench tests, in the
+``resets`` and ``ordering`` runs.
 
 The model runs are listed in the table below.
 
