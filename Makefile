@@ -130,6 +130,7 @@ clean:
 .PHONY: signoff
 
 signoff: $(BUILD)/final.gds
+	python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
 	signoff run signoff/dce.toml --record --out build/signoff/dce
