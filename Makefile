@@ -86,6 +86,8 @@ $(BUILD)/route.odb: $(BUILD)/hold.odb flow/route.tcl
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl
 	/usr/bin/time -f "finish %e s" -o $(BUILD)/finish.time $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
+$(BUILD)/final.v: $(BUILD)/final.odb
+
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
@@ -131,9 +133,24 @@ clean:
 
 signoff: $(BUILD)/final.gds
 	python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
+	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
 	signoff run signoff/dce.toml --record --out build/signoff/dce
+
+# Expected failures of the two netlist simulations: a chain listing one flop
+# short, and a netlist whose core reset pin drives nothing.
+.PHONY: sim-cases
+
+sim-cases: $(BUILD)/final.v
+	mkdir -p $(BUILD)/sim_cases
+	awk '$$1 != 5 || seen++' $(BUILD)/scan_chains.txt > $(BUILD)/sim_cases/short_chains.txt
+	if python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/sim_cases/short_chains.txt $(BUILD)/sim_cases/scan; then \
+	  echo "scan_shift.py passed a chain listing one flop short"; exit 1; fi
+	sed 's/(\.A(rst_n)/(.A(1'"'"'b1)/' $(BUILD)/final.v > $(BUILD)/sim_cases/no_reset.v
+	! cmp -s $(BUILD)/final.v $(BUILD)/sim_cases/no_reset.v
+	if python3 scripts/four_state.py $(BUILD)/sim_cases/no_reset.v $(BUILD)/sim_cases/reset; then \
+	  echo "four_state.py passed a netlist without its core reset"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration

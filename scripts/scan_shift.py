@@ -13,17 +13,11 @@ import collections
 import pathlib
 import random
 import re
-import subprocess
 import sys
 
-PLATFORM = pathlib.Path("/opt/orfs/flow/platforms/asap7/verilog/stdcell")
-MODELS = [
-    "asap7sc7p5t_AO_RVT_TT_201020.v",
-    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "asap7sc7p5t_OA_RVT_TT_201020.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-]
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+import netlist_sim  # noqa: E402
+
 GROUPS = 4
 CHAINS = 16
 PERIOD_NS = 10.0
@@ -31,8 +25,7 @@ SLOT_NS = 2.5
 
 
 def fail(text):
-    print("SCAN FAIL " + text)
-    sys.exit(1)
+    netlist_sim.fail("SCAN", text)
 
 
 def chain_lengths(listing):
@@ -48,13 +41,9 @@ def chain_lengths(listing):
 
 
 def port_connections(netlist):
-    # The netlist has one port per bit, with escaped names such as \\scan_in[3].
-    text = netlist.read_text()
-    header = text[text.index("module dce"):]
+    # Shift mode: test pins high, resets inactive, functional inputs low.
     connections = []
-    for direction, name in re.findall(r"^\s*(input|output)\s+(\\?\S+)\s*;", header[:header.index("endmodule")], re.M):
-        bare = name.lstrip("\\")
-        port = name + " " if name.startswith("\\") else name
+    for direction, bare, port in netlist_sim.input_ports(netlist):
         bit = re.fullmatch(r"(\w+)\[(\d+)\]", bare)
         if direction == "output":
             if bit and bit.group(1) == "scan_out":
@@ -74,22 +63,6 @@ def port_connections(netlist):
     return connections
 
 
-def cell_models(workdir):
-    # The kit models only the RVT flavour, so the LVT and SLVT cells are
-    # run-time copies under their own names.
-    paths = []
-    for name in MODELS:
-        text = (PLATFORM / name).read_text()
-        for flavour in ("R", "L", "SL"):
-            target = workdir / name.replace("RVT", flavour + "VT_copy")
-            copy = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, text)
-            if flavour != "R":
-                copy = re.sub(r"^primitive\b.*?^endprimitive", "", copy, flags=re.S | re.M)
-            target.write_text(copy)
-            paths.append(target)
-    return paths
-
-
 def bench(lengths, cycles, seed, connections):
     rng = random.Random(seed)
     bits = [[rng.randint(0, 1) for _ in range(cycles)] for _ in range(CHAINS)]
@@ -102,17 +75,17 @@ def bench(lengths, cycles, seed, connections):
     lines.append(",\n".join("    .%s (%s)" % (port, signal) for port, signal in connections))
     lines.append("  );")
     for group in range(GROUPS):
-        rise = group * SLOT_NS
         lines.append("  initial begin")
         lines.append("    scan_clk[%d] = 1'b0;" % group)
-        lines.append("    #%.2f;" % rise)
+        lines.append("    #%.2f;" % (group * SLOT_NS))
         lines.append("    forever begin scan_clk[%d] = 1'b1; #1.25; scan_clk[%d] = 1'b0; #8.75; end" % (group, group))
         lines.append("  end")
     lines.append("  initial begin")
     lines.append("    errors = 0;")
     lines.append("    scan_in = 16'd0;")
+
     # Each chain's input is set 5 ns before its group's rising edge, and its
-    # output is read 0.5 ns before the next one. Events are issued in time order.
+    # output is read 0.5 ns before the next one. Each SDFH stage inverts.
     events = []
     for cycle in range(cycles):
         base = cycle * PERIOD_NS
@@ -134,6 +107,7 @@ def bench(lengths, cycles, seed, connections):
             lines.append("    #%.2f;" % (time - now))
             now = time
         lines.append("    " + statement)
+
     lines.append("    if (errors == 0) $display(\"SCAN PASS\");")
     lines.append("    else $display(\"SCAN FAIL %0d mismatches\", errors);")
     lines.append("    $finish;")
@@ -148,20 +122,9 @@ def main():
     netlist, listing, workdir = (pathlib.Path(argument) for argument in sys.argv[1:])
     workdir.mkdir(parents=True, exist_ok=True)
     lengths = chain_lengths(listing)
-    cycles = max(lengths) + 40
     testbench = workdir / "scan_tb.v"
-    testbench.write_text(bench(lengths, cycles, 7, port_connections(netlist)))
-    sources = cell_models(workdir) + [pathlib.Path("sim/sram_fault_pkg.sv"), pathlib.Path("sim/fakeregfile_128x64.sv"),
-                                      pathlib.Path("sim/fakeram7_128x64.sv"), netlist, testbench]
-    binary = workdir / "scan_sim"
-    build = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "scan_tb"] + [str(path) for path in sources],
-                           capture_output=True, text=True)
-    if build.returncode != 0:
-        fail("iverilog could not build the simulation:\n" + build.stderr[-3000:])
-    run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True)
-    print(run.stdout[-3000:])
-    if run.returncode != 0 or "SCAN PASS" not in run.stdout:
-        fail("shift simulation did not pass")
+    testbench.write_text(bench(lengths, max(lengths) + 40, 7, port_connections(netlist)))
+    netlist_sim.run("SCAN", workdir, netlist, testbench, "scan_tb")
     print("chain lengths " + " ".join(str(length) for length in lengths))
 
 
