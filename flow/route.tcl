@@ -31,10 +31,15 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Signals stay on M2 to M7, clocks from M4 up, and M8 and M9 carry only the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-# A few overflows at the edges of the window SRAMs are left to the detailed
-# router, whose own report then shows what remains.
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/congestion.rpt -verbose
+
+# The tree's double-spaced clock roots crowded M2, M4 and M6 along the window
+# SRAMs' edge (106 overflows, run dce). Without them, and with a 0.15
+# adjustment, the same database routed globally with no overflow.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -congestion_iterations 30 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1 > $build/global_route.rpt
 report_tns -digits 1 >> $build/global_route.rpt

@@ -40,10 +40,27 @@ M1 to M4 blockage on M2, M4 and M6. M5 and M7 carry a fifth and a thirtieth of t
 first route had been slowed further by scan enable, which reached 14,635 pins unbuffered until
 placement repair buffered the test pins (commit 1ae31c2).
 
-3. Next
-=======
+3. Fix
+======
 
-The flow now takes the global route with ``-allow_congestion`` and ten congestion iterations and
-leaves the local overflow to the detailed router, as a trial whose DRC count decides whether the
-window pair needs a wider channel or the DMA pins a span clear of the word-0 SRAM. Not run yet:
-detailed routing to completion, extraction, GDS and the whole sign-off run.
+Two global routes of the same database then ran side by side, both with the clock tree's non-default
+rules taken off its 155 root and trunk nets: one at the 0.25 adjustment, one at 0.15. The first was
+still iterating after six minutes. The second finished in 74 seconds with no overflow, as the table
+below shows, and 769,826 um of wire.
+
+====== ========== ========== ======= ==================
+Layer  Resource   Demand     Usage   Overflow (total)
+====== ========== ========== ======= ==================
+M2     588,123    270,691    46.0%   0
+M3     817,063    287,186    35.2%   0
+M4     643,738    233,440    36.3%   0
+M5     663,431    94,993     14.3%   0
+M6     479,625    169,781    35.4%   0
+M7     486,730    10,896     2.2%    0
+Total  3,678,710  1,066,987  29.0%   0
+====== ========== ========== ======= ==================
+
+The route stage now takes the non-default rules off and routes at 0.15, and fails on any overflow.
+The clock nets lose their double spacing, which the clocks check of the sign-off run will judge.
+Not run yet at the time of this record: detailed routing to completion, extraction, GDS and the whole
+sign-off run.
