@@ -48,6 +48,6 @@ write_db $build/global_route.odb
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 write_db $build/route.odb
