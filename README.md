@@ -27,6 +27,7 @@ and hold repair; routing, GDS and the whole sign-off run are not done yet.
 | Burst rate, workload run | at least 99.9% | 100.0% | `make ci`, ecd755d |
 | First-burst latency | at most 10 cycles | 8 cycles | `make ci`, ecd755d |
 | Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | `make ci`, ecd755d |
+| Global route | no overflow | 0 overflows, 769,826 um of wire | dce, d379826 (`runs/route_first.rst`) |
 | Functional IR drop | 2.4% at peak | not measured | needs a routed run |
 | Shift IR drop | 3% | not measured | needs a routed run |
 | SLVT share of cells | at most 32% | 1.8% after hold repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
@@ -41,10 +42,12 @@ testbench and reference model under `tb/`, the SRAM models under `sim/`, both Mu
 synthesis through placement, scan stitching, placement repair, the group clock trees and hold
 repair in func and shift. `make ci` passes.
 
-Open: routing, GDS and the whole sign-off run are not done. The route and finish stages are written
-(`flow/route.tcl`, `flow/finish.tcl`, `scripts/stream_gds.py`) but have not run to completion. The
-figures after the tree use placement parasitics, not extracted ones. Every open item stands in `signoff/pending` with its figure, and the runs are recorded
-in `runs/`.
+Open: detailed routing, GDS and the whole sign-off run are not done; global routing is clean. The
+route and finish stages (`flow/route.tcl`, `flow/finish.tcl`, `scripts/stream_gds.py`) have not run
+to completion. The figures after the tree use placement parasitics, not extracted ones. The scan
+shift and four-state simulations (`scripts/scan_shift.py`, `scripts/four_state.py`) pass on the
+netlist after hold repair, not yet on a routed one, and the shift IR script is not written. Every
+open item stands in `signoff/pending` with its figure, and the runs are recorded in `runs/`.
 
 ## Tools
 
