@@ -18,7 +18,8 @@ dce         repair -7.1 ps   -0.20 ns   not run   not run  not run   not read
 dce         cts    -3.4 ps   -0.009 ns  -3.2 ps   not run  not run   not read
 dce         hold   not run   not run    -1.3 ps   not run  not run   not read
 dce         groute not read  not read   not read  106      not run   not read
-dce         groute not read  not read   not read  0        not run   not read
+dce         groute -189.1 ps -41.3 ns   not read  0        not run   not read
+dce         route  not read  not read   not read  0        0 (DRT)   not read
 =========== ====== ========= ========== ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF

@@ -62,5 +62,23 @@ Total  3,678,710  1,066,987  29.0%   0
 
 The route stage now takes the non-default rules off and routes at 0.15, and fails on any overflow.
 The clock nets lose their double spacing, which the clocks check of the sign-off run will judge.
-Not run yet at the time of this record: detailed routing to completion, extraction, GDS and the whole
-sign-off run.
+4. Detailed route
+=================
+
+The route stage then ran at 14 threads (commit after d379826, the layer options of
+``detailed_route`` removed). Detailed routing ended with no violation after eight iterations, in 36
+minutes and 30 GB at peak, as the lines below show. Timing read at global route, with global-route
+parasitics and the clock rules off, was -189.1 ps WNS and -41.3 ns TNS at SS in func, much worse than
+the -3.4 ps after the tree. It has not been read on the routed wires.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 31337.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 4749.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 129.      (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total number of vias = 900489.
+
+Not run yet: extraction and timing on the routed wires, the repair that the -189 ps calls for, GDS
+and the whole sign-off run.

@@ -6,13 +6,13 @@ against a table of 128 windows, cuts them into burst descriptors for the host DM
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-![Placed layout after the clock tree, run me4](runs/layout.png)
+![Routed layout, run dce](runs/layout.png)
 
-The picture shows the placed database of run me4 after the clock tree: eight queue SRAMs along the
-north edge, the window pair at the south centre and the scoreboard pairs south-west and south-east.
+The picture shows the routed database of run dce: eight queue SRAMs along the north edge, the window
+pair at the south centre and the scoreboard pairs south-west and south-east.
 
-The design is not signed off. It has been taken through placement, scan stitching, the clock trees
-and hold repair; routing, GDS and the whole sign-off run are not done yet.
+The design is not signed off. It has been taken through placement, scan stitching, the clock trees,
+hold repair and detailed routing; extraction, GDS and the whole sign-off run are not done yet.
 
 ## Targets against measured results
 
@@ -27,7 +27,8 @@ and hold repair; routing, GDS and the whole sign-off run are not done yet.
 | Burst rate, workload run | at least 99.9% | 100.0% | `make ci`, ecd755d |
 | First-burst latency | at most 10 cycles | 8 cycles | `make ci`, ecd755d |
 | Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | `make ci`, ecd755d |
-| Global route | no overflow | 0 overflows, 769,826 um of wire | dce, d379826 (`runs/route_first.rst`) |
+| Global route | no overflow | 0 overflows; -189.1 ps WNS on global-route parasitics | dce, d379826 (`runs/route_first.rst`) |
+| Detailed route | no violation | 0 router violations | dce, d379826 |
 | Functional IR drop | 2.4% at peak | not measured | needs a routed run |
 | Shift IR drop | 3% | not measured | needs a routed run |
 | SLVT share of cells | at most 32% | 1.8% after hold repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
@@ -42,9 +43,9 @@ testbench and reference model under `tb/`, the SRAM models under `sim/`, both Mu
 synthesis through placement, scan stitching, placement repair, the group clock trees and hold
 repair in func and shift. `make ci` passes.
 
-Open: detailed routing, GDS and the whole sign-off run are not done; global routing is clean. The
-route and finish stages (`flow/route.tcl`, `flow/finish.tcl`, `scripts/stream_gds.py`) have not run
-to completion. The figures after the tree use placement parasitics, not extracted ones. The scan
+Open: detailed routing is clean, but timing on the routed wires is not read (global-route parasitics
+gave -189 ps), and extraction, GDS and the whole sign-off run are not done (`flow/finish.tcl`,
+`scripts/stream_gds.py` have not run). The figures after the tree use placement parasitics, not extracted ones. The scan
 shift and four-state simulations (`scripts/scan_shift.py`, `scripts/four_state.py`) pass on the
 netlist after hold repair, not yet on a routed one, and the shift IR script is not written. Every
 open item stands in `signoff/pending` with its figure, and the runs are recorded in `runs/`.
