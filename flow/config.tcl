@@ -21,6 +21,16 @@ foreach vt $vt_names {
   lappend slow_libs $kit/lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_libs     [list $kit/lib/fakeregfile_128x64.lib $kit/lib/fakeram7_128x64.lib]
+
+# Fast corner, for hold repair after the clock tree
+set fast_libs      {}
+foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
+
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner slow $lib }
+  foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner fast $lib }
+}
 set tech_lef       $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs      [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                          $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \

@@ -6,11 +6,7 @@ source [file join [file dirname [info script]] config.tcl]
 
 read_db $build/repair.odb
 
-set fast_libs {}
-foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
-define_corners slow fast
-foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+read_corners
 source $platform/setRC.tcl
 read_sdc $root/constraints/func.sdc
 set_dont_use $dont_use
