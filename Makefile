@@ -16,10 +16,26 @@ OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 MODES       := func mbist shift
 MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
 
-.PHONY: kit synth floorplan pdn scan place stitch repair cts hold route finish gds modes check check-cases clean
+.PHONY: kit synth floorplan pdn scan place stitch repair cts hold route eco finish gds modes check check-cases clean
 
 # A stage that fails leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Stages depend on a checksum of each source file, rewritten only when the
+# content changes, so that a fresh checkout of the same files rebuilds nothing.
+SUMS := $(BUILD)/sums
+sums  = $(patsubst %,$(SUMS)/%.md5,$(1))
+
+$(SUMS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Run-time kit copies
@@ -49,46 +65,50 @@ repair: $(BUILD)/repair.odb $(BUILD)/check_repair.done
 cts: $(BUILD)/cts.odb
 hold: $(BUILD)/hold.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/synth.v: $(KIT)/.done $(RTL) flow/synth.tcl flow/config.tcl
+$(BUILD)/synth.v: $(KIT)/.done $(call sums,$(RTL) flow/synth.tcl flow/config.tcl)
 	mkdir -p $(BUILD)
 	/usr/bin/time -f "synth %e s" -o $(BUILD)/synth.time yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(CONSTRAINTS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call sums,flow/floorplan.tcl $(CONSTRAINTS))
 	/usr/bin/time -f "floorplan %e s" -o $(BUILD)/floorplan.time $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call sums,flow/pdn.tcl)
 	/usr/bin/time -f "pdn %e s" -o $(BUILD)/pdn.time $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
 
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_swap.tcl
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call sums,flow/scan_swap.tcl)
 	/usr/bin/time -f "scan %e s" -o $(BUILD)/scan.time $(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
 
-$(BUILD)/place.odb: $(BUILD)/scan.odb flow/place.tcl
+$(BUILD)/place.odb: $(BUILD)/scan.odb $(call sums,flow/place.tcl)
 	/usr/bin/time -f "place %e s" -o $(BUILD)/place.time $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
 
-$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/scan_stitch.tcl
+$(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sums,flow/scan_stitch.tcl)
 	/usr/bin/time -f "stitch %e s" -o $(BUILD)/stitch.time $(OPENROAD) -log $(BUILD)/stitch.log flow/scan_stitch.tcl
 
-$(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) flow/place_repair.tcl
+$(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) $(call sums,flow/place_repair.tcl)
 	/usr/bin/time -f "repair %e s" -o $(BUILD)/repair.time $(OPENROAD) -log $(BUILD)/repair.log flow/place_repair.tcl
 
-$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done flow/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(call sums,flow/cts.tcl)
 	/usr/bin/time -f "cts %e s" -o $(BUILD)/cts.time $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
 
-$(BUILD)/hold.odb: $(BUILD)/cts.odb flow/hold_shift.tcl
+$(BUILD)/hold.odb: $(BUILD)/cts.odb $(call sums,flow/hold_shift.tcl)
 	/usr/bin/time -f "hold %e s" -o $(BUILD)/hold.time $(OPENROAD) -log $(BUILD)/hold.log flow/hold_shift.tcl
 
-$(BUILD)/route.odb: $(BUILD)/hold.odb flow/route.tcl
+$(BUILD)/route.odb: $(BUILD)/hold.odb $(call sums,flow/route.tcl)
 	/usr/bin/time -f "route %e s" -o $(BUILD)/route.time $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
+	/usr/bin/time -f "eco %e s" -o $(BUILD)/eco.time $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sums,flow/finish.tcl)
 	/usr/bin/time -f "finish %e s" -o $(BUILD)/finish.time $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 $(BUILD)/final.v: $(BUILD)/final.odb
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(call sums,scripts/stream_gds.py)
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef" \
@@ -100,15 +120,15 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 modes: $(MODE_CHECKS)
 
 # A constraint that matches nothing is only a warning in OpenSTA, so the log is searched for it.
-$(BUILD)/check_setup_%.rpt: $(BUILD)/place.odb flow/modes.tcl $(CONSTRAINTS)
+$(BUILD)/check_setup_%.rpt: $(BUILD)/place.odb $(call sums,flow/modes.tcl $(CONSTRAINTS))
 	MODE=$* $(OPENROAD) -log $(BUILD)/modes_$*.log flow/modes.tcl
 	! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/modes_$*.log
 
-$(BUILD)/check_floorplan.done: $(BUILD)/place.odb scripts/check_floorplan.tcl flow/config.tcl
+$(BUILD)/check_floorplan.done: $(BUILD)/place.odb $(call sums,scripts/check_floorplan.tcl flow/config.tcl)
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 	touch $@
 
-$(BUILD)/check_repair.done: $(BUILD)/repair.odb scripts/check_floorplan.tcl flow/config.tcl
+$(BUILD)/check_repair.done: $(BUILD)/repair.odb $(call sums,scripts/check_floorplan.tcl flow/config.tcl)
 	CHECK_ODB=$(BUILD)/repair.odb CHECK_STAGE=repair $(OPENROAD) -log $(BUILD)/check_repair.log scripts/check_floorplan.tcl
 	touch $@
 
@@ -131,26 +151,37 @@ clean:
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds script-cases
 	python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
-	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
+	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
 	signoff run signoff/dce.toml --record --out build/signoff/dce
 
-# Expected failures of the two netlist simulations: a chain listing one flop
-# short, and a netlist whose core reset pin drives nothing.
-.PHONY: sim-cases
+# Expected failures of the project's own scripts: a chain listing one flop
+# short, a netlist whose core reset pin drives nothing, a copy with two in five
+# cells moved to SLVT, and a copy with a delay cell at the root of group 3.
+.PHONY: script-cases
 
-sim-cases: $(BUILD)/final.v
-	mkdir -p $(BUILD)/sim_cases
-	awk '$$1 != 5 || seen++' $(BUILD)/scan_chains.txt > $(BUILD)/sim_cases/short_chains.txt
-	if python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/sim_cases/short_chains.txt $(BUILD)/sim_cases/scan; then \
+CASES := $(BUILD)/script_cases
+
+script-cases: $(BUILD)/final.v $(BUILD)/final.odb
+	mkdir -p $(CASES)
+	awk '$$1 != 5 || seen++' $(BUILD)/scan_chains.txt > $(CASES)/short_chains.txt
+	if python3 scripts/scan_shift.py $(BUILD)/final.v $(CASES)/short_chains.txt $(CASES)/scan; then \
 	  echo "scan_shift.py passed a chain listing one flop short"; exit 1; fi
-	sed 's/(\.A(rst_n)/(.A(1'"'"'b1)/' $(BUILD)/final.v > $(BUILD)/sim_cases/no_reset.v
-	! cmp -s $(BUILD)/final.v $(BUILD)/sim_cases/no_reset.v
-	if python3 scripts/four_state.py $(BUILD)/sim_cases/no_reset.v $(BUILD)/sim_cases/reset; then \
+	sed 's/(\.A(rst_n)/(.A(1'"'"'b1)/' $(BUILD)/final.v > $(CASES)/no_reset.v
+	! cmp -s $(BUILD)/final.v $(CASES)/no_reset.v
+	if python3 scripts/four_state.py $(CASES)/no_reset.v $(CASES)/reset; then \
 	  echo "four_state.py passed a netlist without its core reset"; exit 1; fi
+	CHECK_ODB=$(BUILD)/final.odb BAD_ODB=$(CASES)/shares.odb $(OPENROAD) -log $(CASES)/shares_copy.log tests/cases/bad_shares.tcl
+	if CHECK_ODB=$(CASES)/shares.odb $(OPENROAD) -log $(CASES)/shares.log scripts/cell_shares.tcl; then \
+	  echo "cell_shares.tcl passed a copy with 40% SLVT cells"; exit 1; fi
+	grep -q "FAIL a cell share is over its limit" $(CASES)/shares.log
+	CHECK_ODB=$(BUILD)/final.odb BAD_ODB=$(CASES)/groups.odb $(OPENROAD) -log $(CASES)/groups_copy.log tests/cases/bad_groups.tcl
+	if BUILD=$(CASES) CHECK_ODB=$(CASES)/groups.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(CASES)/groups.log scripts/clock_groups.tcl; then \
+	  echo "clock_groups.tcl passed a copy with a delay cell at a group root"; exit 1; fi
+	grep -q "FAIL group trees differ" $(CASES)/groups.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -160,7 +191,7 @@ sim-cases: $(BUILD)/final.v
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run signoff/dce.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/dce.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 CI_FLOW := build/ci/flow
 

@@ -26,6 +26,17 @@ set macro_libs     [list $kit/lib/fakeregfile_128x64.lib $kit/lib/fakeram7_128x6
 set fast_libs      {}
 foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
 
+# Sign-off times every mode with 5% on-chip variation and 10% on the SRAMs'
+# typical-only views, so the flow repairs against the same derates.
+proc set_variation {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late  1.05
+  foreach macro $::macros {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
+  }
+}
+
 proc read_corners {} {
   define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner slow $lib }
@@ -96,3 +107,9 @@ set slew_margin    20
 set cap_margin     20
 set setup_margin   0.0
 set hold_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_setup_margin 10.0
+set route_hold_margin  10.0

@@ -37,12 +37,18 @@ foreach inst [$block getInsts] {
 # default resistance.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The automatic clusters (30 sinks within 50 um) gave leaf nets whose clock
+# pins slewed up to 115 ps at typical against the 60 ps limit (run dce).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
+# Each SRAM clock pin loads 25 fF, so every SRAM gets a clock buffer of its own
+# beside its pins. The buffer is fed two levels above the registers nearest to
+# the SRAM, which takes its pins about one tree level ahead of them.
 proc tree_buffers {net} {
   set found {}
   set queue [list $net]
@@ -70,9 +76,26 @@ proc drives_flops {net} {
   return 0
 }
 
-set taps [open $build/sram_taps.rpt w]
+proc driver_input {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} { continue }
+    set inst [$term getInst]
+    if {![string match *BUF* [[$inst getMaster] getName]]} { return $net }
+    return [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+set dbu           [$block getDbUnitsPerMicron]
+set tap_buffer    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set taps          [open $build/sram_taps.rpt w]
+set sram_clocks   [dict create]
 foreach entry $sram_pins {
   lassign $entry inst pin root_name
+  dict lappend sram_clocks [$inst getName] [list $inst $pin $root_name]
+}
+dict for {name pins} $sram_clocks {
+  lassign [lindex $pins 0] inst pin root_name
   set tree_root [$block findNet $root_name]
   set box    [$inst getBBox]
   set best   ""
@@ -80,16 +103,29 @@ foreach entry $sram_pins {
   foreach buffer [tree_buffers $tree_root] {
     lassign $buffer cell input output
     if {![drives_flops $output]} { continue }
-    set place [[lindex $buffer 0] getBBox]
+    set place [$cell getBBox]
     set distance [expr {abs([$place xMin] - [$box xMin]) + abs([$place yMin] - [$box yMin])}]
     if {$reach < 0 || $distance < $reach} {
       set best  $input
       set reach $distance
     }
   }
-  if {$best eq ""} { set best $tree_root }
-  [$inst findITerm $pin] connect $best
-  puts $taps [format "%-40s %-5s %s" [$inst getName] $pin [$best getName]]
+  if {$best eq ""} { set tap $tree_root } else { set tap [driver_input $best] }
+
+  set buffer [odb::dbInst_create $block $tap_buffer "${name}_clock_buffer"]
+  set net    [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  foreach pin_entry $pins {
+    [$inst findITerm [lindex $pin_entry 1]] connect $net
+  }
+  # Pins are on the SRAM's west edge.
+  set pin_box [[lindex [[[$inst findITerm $pin] getMTerm] getMPins] 0] getBBox]
+  lassign [$inst getOrigin] x y
+  $buffer setLocation [expr {$x - round(3.0 * $dbu)}] [expr {$y + [$pin_box yMin]}]
+  $buffer setPlacementStatus PLACED
+  puts $taps [format "%-40s %s" $name [$tap getName]]
 }
 close $taps
 
@@ -100,6 +136,7 @@ close $taps
 set clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
+set_variation
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 

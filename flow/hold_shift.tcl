@@ -11,6 +11,7 @@ source $platform/setRC.tcl
 set clock_tree_built 1
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]
+set_variation
 
 # ----------------------------------------------------------------------------
 # Hold

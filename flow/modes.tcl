@@ -49,7 +49,7 @@ close $report
 foreach line $lines {
   if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} continue
   set name [string trim $line]
-  set port [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set port [$block findBTerm $name]
   if {$mode eq "shift" && $port ne "NULL" && [$port getNet] ne "NULL" && [gated_driver [$port getNet]]} {
     incr accepted
     continue

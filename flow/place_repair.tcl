@@ -9,6 +9,7 @@ foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 source $platform/setRC.tcl
 read_sdc $root/constraints/func.sdc
 set_dont_use $dont_use
+set_variation
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -5,26 +5,13 @@
 source [file join [file dirname [info script]] config.tcl]
 
 read_db $build/hold.odb
-foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+read_corners
 source $platform/setRC.tcl
 set clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Filler goes in before routing, so the router sees the final rows.
-# Each threshold flavour has its own implant, so each gets its own filler.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+set_variation
+set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -43,7 +30,49 @@ global_route -congestion_iterations 30 -congestion_report_file $build/congestion
 estimate_parasitics -global_routing
 report_wns -digits 1 > $build/global_route.rpt
 report_tns -digits 1 >> $build/global_route.rpt
+report_worst_slack -min -digits 1 >> $build/global_route.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Routed wires load the placement's drivers more than its estimate did, which
+# broke the slew limit on long nets and left setup 0.2 ns short (run dce).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_wns -digits 1 >> $build/global_route.rpt
+report_tns -digits 1 >> $build/global_route.rpt
+report_worst_slack -min -digits 1 >> $build/global_route.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/global_route_drv.rpt
 write_db $build/global_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Filler goes in after the last repair and before detailed routing, so the
+# router sees the final rows.
+# Each threshold flavour has its own implant, so each gets its own filler.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route

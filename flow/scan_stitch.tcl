@@ -59,7 +59,6 @@ proc ordered_path {entries middle column} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# Bus ports carry escaped names in the database, such as scan_in\[3\].
 proc port_net {block name} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { error "no port $name" }
@@ -123,7 +122,7 @@ foreach group {0 1 2 3} {
       set links [lreplace $links end-1 end $last [lindex $links end-1]]
     }
 
-    set previous [port_net $block "scan_in\\\[$chain\\\]"]
+    set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $links {
       set term [$inst findITerm SI]
       $term disconnect
@@ -131,7 +130,7 @@ foreach group {0 1 2 3} {
       set previous [output_net $block $inst]
       puts $listing "$chain [$inst getName]"
     }
-    drive_port $block "scan_out\\\[$chain\\\]" $previous
+    drive_port $block "scan_out\[$chain\]" $previous
     puts $report [format "%-6d %-6d %-7d %s ... %s" $chain $group [llength $links] \
       [[lindex $links 0] getName] [[lindex $links end] getName]]
   }

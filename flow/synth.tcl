@@ -65,7 +65,6 @@ abc {*}$liberty_args {*}$dont_use_args -D 450
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero
-splitnets -ports
 opt_clean -purge
 
 # ----------------------------------------------------------------------------

@@ -129,8 +129,7 @@ set sides {
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  # Split buses keep the netlist's escapes, as in cmd_data\[0\]
-  set name [string map {\\ ""} [$bterm getName]]
+  set name [$bterm getName]
   set found ""
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -225,7 +224,7 @@ if {$stage ne "place"} {
   set on_chain [dict create]
   set lengths  {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "scan_in\[$chain\] drives no chain"; continue }
     set net    [$port getNet]
     set length 0
@@ -243,7 +242,7 @@ if {$stage ne "place"} {
       set net [[$flop findITerm QN] getNet]
       if {$net eq "NULL"} { break }
     }
-    if {$last eq "" || ![reaches_port $net "scan_out\\\[$chain\\\]"]} { fail "chain $chain does not end on scan_out\[$chain\]" }
+    if {$last eq "" || ![reaches_port $net "scan_out\[$chain\]"]} { fail "chain $chain does not end on scan_out\[$chain\]" }
     if {$last ne "" && [regexp {_sync\.stage_first} [$last getName]]} { fail "chain $chain ends on a synchronizer's first stage" }
     lappend lengths $length
   }

@@ -10,7 +10,12 @@ source $platform/setRC.tcl
 set clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A routed database is timed on its extracted parasitics when SPEF names them.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 
 # ----------------------------------------------------------------------------

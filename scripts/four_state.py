@@ -39,7 +39,7 @@ def bench(netlist):
         else:
             connections.append((port, "1'b0"))
     lines.append("  dce dut (")
-    lines.append(",\n".join("    .%s (%s)" % (port, signal) for port, signal in connections))
+    lines.append(netlist_sim.port_list(connections))
     lines.append("  );")
     lines.append("  initial begin clk = 1'b0; forever #0.5 clk = ~clk; end")
     lines.append("  initial begin pclk = 1'b0; forever #5 pclk = ~pclk; end")

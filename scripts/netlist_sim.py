@@ -23,15 +23,47 @@ def fail(tag, text):
 
 
 def input_ports(netlist):
-    """Each input and output bit of the netlist's top, with its escaped name."""
+    """Each input and output bit of the netlist's top, as (direction, bit name, port name)."""
     text = netlist.read_text()
     header = text[text.index("module dce"):]
     ports = []
-    for direction, name in re.findall(r"^\s*(input|output)\s+(\\?\S+)\s*;", header[:header.index("endmodule")], re.M):
+    declarations = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\?\S+)\s*;",
+                              header[:header.index("endmodule")], re.M)
+    if not declarations:
+        fail("netlist", "no port declarations in module dce of " + str(netlist))
+    for direction, msb, lsb, name in declarations:
         bare = name.lstrip("\\")
-        port = name + " " if name.startswith("\\") else name
-        ports.append((direction, bare, port))
+        if msb:
+            for bit in range(int(lsb), int(msb) + 1):
+                ports.append((direction, "%s[%d]" % (bare, bit), "%s[%d]" % (name, bit)))
+        else:
+            port = name + " " if name.startswith("\\") else name
+            ports.append((direction, bare, port))
     return ports
+
+
+def port_list(connections):
+    """Named port connections of the netlist's top; bus bits are joined msb first."""
+    buses = {}
+    order = []
+    for port, signal in connections:
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+        key = bit.group(1) if bit else port
+        if key not in buses:
+            buses[key] = {}
+            order.append(key)
+        buses[key][int(bit.group(2)) if bit else None] = signal
+    lines = []
+    for key in order:
+        bits = buses[key]
+        if None in bits:
+            lines.append("    .%s (%s)" % (key, bits[None]))
+        else:
+            signals = [bits[index] for index in sorted(bits, reverse=True)]
+            if sorted(bits) != list(range(len(bits))):
+                fail("netlist", "bus %s has gaps" % key)
+            lines.append("    .%s ({%s})" % (key, ", ".join(signals)))
+    return ",\n".join(lines)
 
 
 def cell_models(workdir):

@@ -72,7 +72,7 @@ def bench(lengths, cycles, seed, connections):
     lines.append("  reg [3:0] scan_clk;")
     lines.append("  integer errors;")
     lines.append("  dce dut (")
-    lines.append(",\n".join("    .%s (%s)" % (port, signal) for port, signal in connections))
+    lines.append(netlist_sim.port_list(connections))
     lines.append("  );")
     for group in range(GROUPS):
         lines.append("  initial begin")

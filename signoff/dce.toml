@@ -142,21 +142,53 @@ stage  = "layout"
 reason = "flops become scan flops and chains are stitched after synthesis"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+# Descriptor bits 127:102 are defined as zero on both egress ports.
+[[allow]]
+what   = "constant_output"
+names  = ["dma_desc[102]", "dma_desc[103]", "dma_desc[104]", "dma_desc[105]", "dma_desc[106]", "dma_desc[107]", "dma_desc[108]", "dma_desc[109]", "dma_desc[110]", "dma_desc[111]", "dma_desc[112]", "dma_desc[113]", "dma_desc[114]", "dma_desc[115]", "dma_desc[116]", "dma_desc[117]", "dma_desc[118]", "dma_desc[119]", "dma_desc[120]", "dma_desc[121]", "dma_desc[122]", "dma_desc[123]", "dma_desc[124]", "dma_desc[125]", "dma_desc[126]", "dma_desc[127]", "ntx_desc[102]", "ntx_desc[103]", "ntx_desc[104]", "ntx_desc[105]", "ntx_desc[106]", "ntx_desc[107]", "ntx_desc[108]", "ntx_desc[109]", "ntx_desc[110]", "ntx_desc[111]", "ntx_desc[112]", "ntx_desc[113]", "ntx_desc[114]", "ntx_desc[115]", "ntx_desc[116]", "ntx_desc[117]", "ntx_desc[118]", "ntx_desc[119]", "ntx_desc[120]", "ntx_desc[121]", "ntx_desc[122]", "ntx_desc[123]", "ntx_desc[124]", "ntx_desc[125]", "ntx_desc[126]", "ntx_desc[127]"]
+reason = "descriptor bits 127:102 are zero by the interface definition"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Test mode bypasses both synchronizers to their pins, so the reset scheme holds in func only.
+# Test mode bypasses both synchronizers to their pins, so the reset scheme
+# holds in the modes with test_mode at 0.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-modes  = ["func"]
+modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, sampled by two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request"]
+from   = ["request"]
 reason = "APB request to the core domain, four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.acknowledge"]
+from   = ["acknowledge"]
 reason = "core acknowledge back to the APB domain, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage_port"]
+reason = "core reset state to the APB side, which then ends core accesses with slverr"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write", "request_wdata", "request_address", "request_index", "u_apb.window_data*"]
+reason = "held by the APB side from request until acknowledge; the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["response_word0", "u_apb.response_word1", "response_window", "response_error", "response_rdata"]
+reason = "held by the core side from acknowledge until request falls; the APB side loads them on the synchronized acknowledge"
+
+# Chain 2 ends on an APB register, whose output drives scan_out[2] directly.
+[[crossing]]
+scheme = "other"
+from   = ["apb_rdata[28]"]
+to     = ["scan_out[2]"]
+reason = "chain end; scan_out is read only in shift, where both domains run on scan_clk0"

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 
 # cmd_data[0] moved to the south edge
 set die [$block getDieArea]
-foreach pin [[$block findBTerm {cmd_data\[0\]}] getBPins] {
+foreach pin [[$block findBTerm {cmd_data[0]}] getBPins] {
   set box [lindex [$pin getBoxes] 0]
   set layer [$box getTechLayer]
   set width [$box getDX]
@@ -29,8 +29,8 @@ foreach pin [[$block findBTerm {cmd_data\[0\]}] getBPins] {
 }
 
 # First flop of chain 3 moved onto the scan input of chain 7
-set chain3 [[$block findBTerm {scan_in\[3\]}] getNet]
-set chain7 [[$block findBTerm {scan_in\[7\]}] getNet]
+set chain3 [[$block findBTerm {scan_in[3]}] getNet]
+set chain7 [[$block findBTerm {scan_in[7]}] getNet]
 foreach term [$chain3 getITerms] {
   if {[[$term getMTerm] getName] eq "SI"} {
     $term disconnect
