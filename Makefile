@@ -156,11 +156,14 @@ signoff: $(BUILD)/final.gds script-cases
 	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
 	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
+	CHECK_ODB=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SOURCES=$(BUILD)/power_sources.toml \
+	  REPORT=$(BUILD)/shift_ir.rpt $(OPENROAD) -log $(BUILD)/shift_ir.log scripts/shift_ir.tcl
 	signoff run signoff/dce.toml --record --out build/signoff/dce
 
 # Expected failures of the project's own scripts: a chain listing one flop
 # short, a netlist whose core reset pin drives nothing, a copy with two in five
-# cells moved to SLVT, and a copy with a delay cell at the root of group 3.
+# cells moved to SLVT, a copy with a delay cell at the root of group 3, and one
+# bump pair in a corner for the shift IR drop.
 .PHONY: script-cases
 
 CASES := $(BUILD)/script_cases
@@ -182,6 +185,10 @@ script-cases: $(BUILD)/final.v $(BUILD)/final.odb
 	if BUILD=$(CASES) CHECK_ODB=$(CASES)/groups.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(CASES)/groups.log scripts/clock_groups.tcl; then \
 	  echo "clock_groups.tcl passed a copy with a delay cell at a group root"; exit 1; fi
 	grep -q "FAIL group trees differ" $(CASES)/groups.log
+	if CHECK_ODB=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SOURCES=tests/cases/shift_ir_bad_sources.toml \
+	  REPORT=$(CASES)/shift_ir.rpt $(OPENROAD) -log $(CASES)/shift_ir.log scripts/shift_ir.tcl; then \
+	  echo "shift_ir.tcl passed a single bump pair in the south-west corner"; exit 1; fi
+	grep -q "VDD drop .* is at or over 3.0%" $(CASES)/shift_ir.rpt
 
 # ----------------------------------------------------------------------------
 # Continuous integration
