@@ -181,6 +181,13 @@ module dce_tb;
   bit [31:0]   id_value = 32'hDCE0_0108;
   int          error_events = 0;
   longint      event_delay = 0;
+  bit          record_cycles = 0;
+  longint      handler_cycles [8][$];
+  longint      beat_cycles [8][$];
+  longint      valid_rise [2] = '{-1, -1};
+  bit [1:0]    valid_seen = 0;
+  bit [1:0]    port_stalled = 0;
+  bit [127:0]  stalled_descriptor [2];
 
   // Measured timing in bench cycles. An event is seen on the third edge after
   // its marker beat or the seventh after the last completion of its counter is
@@ -219,6 +226,8 @@ module dce_tb;
     record_t record;
     accept_cycle[h] = cycle;
     accepted[h]++;
+    if (record_cycles)
+      beat_cycles[h].push_back(cycle);
     counter = command[60:59];
     if (command[63:62] == 2'd3) begin
       if (!marker_pending[h][counter])
@@ -260,11 +269,27 @@ module dce_tb;
       if (ntx_valid && ntx_ready)
         take_descriptor(1, ntx_desc);
     end
+    check_port_hold(0, dma_valid, dma_ready, dma_desc);
+    check_port_hold(1, ntx_valid, ntx_ready, ntx_desc);
     dma_ready <= !stall_ports && (backpressure ? ($urandom_range(0, 3) != 0) : 1'b1);
     ntx_ready <= !stall_ports && (backpressure ? ($urandom_range(0, 3) != 0) : 1'b1);
     send_completion(0);
     send_completion(1);
   end
+
+  // A descriptor that was not taken stays valid and unchanged
+  function void check_port_hold(int port, bit valid, bit ready, bit [127:0] descriptor);
+    bit checked;
+    checked = armed && rst_n && core_history == 0;
+    if (checked && port_stalled[port] && (!valid || descriptor !== stalled_descriptor[port]))
+      fail($sformatf("port %0d descriptor %h dropped or changed while the fabric held ready low",
+                     port, stalled_descriptor[port]));
+    port_stalled[port]       = checked && valid && !ready;
+    stalled_descriptor[port] = descriptor;
+    if (valid && !valid_seen[port])
+      valid_rise[port] = cycle;
+    valid_seen[port] = valid;
+  endfunction
 
   function void take_descriptor(int port, bit [127:0] descriptor);
     int h;
@@ -278,6 +303,8 @@ module dce_tb;
     descriptor_count++;
     h = descriptor[99:97];
     handler_descriptors[h]++;
+    if (record_cycles)
+      handler_cycles[h].push_back(cycle);
     if (expected[port][h].size() == 0) begin
       fail($sformatf("port %0d unexpected descriptor %h", port, descriptor));
       return;
@@ -692,7 +719,31 @@ module dce_tb;
       fail("first burst latency over 10 cycles");
     send_marker(0, 0);
     drain(2000);
+    run_stalled_port();
     run_event_timing();
+  endtask
+
+  // With ready held low the first descriptor still shows within the limit,
+  // because valid never waits for ready.
+  task automatic run_stalled_port();
+    int     taken;
+    longint latency;
+    completion_delay = 20;
+    for (int port = 0; port < 2; port++) begin
+      stall_ports = 1;
+      clocks(4);
+      taken = accepted[5];
+      send(5, 2'(port), 0, 0, 5, 64, 0, 4096 * port);
+      wait (accepted[5] == taken + 1);
+      clocks(40);
+      latency = valid_rise[port] - accept_cycle[5] - 1;
+      $display("FIGURE stalled_port%0d_latency_cycles %0d", port, latency);
+      if (!valid_seen[port] || valid_rise[port] <= accept_cycle[5] || latency > 10)
+        fail($sformatf("port %0d held at ready low showed no descriptor within 10 cycles", port));
+      stall_ports = 0;
+      send_marker(5, 0);
+      drain(500);
+    end
   endtask
 
   task automatic run_event_timing();
@@ -809,6 +860,37 @@ module dce_tb;
         fail($sformatf("handler %0d got %0d of %0d descriptors", h, shares[h], total));
     end
     drain(20000);
+    run_lane_streams();
+  endtask
+
+  // Beats of one handler alone find the queue empty and no other request, so
+  // every one of its single-burst commands is on the uncontended path.
+  task automatic run_lane_streams();
+    longint latency;
+    longint worst;
+    completion_delay = 32;
+    record_cycles    = 1;
+    worst            = 0;
+    for (int h = 0; h < 8; h++) begin
+      handler_cycles[h].delete();
+      beat_cycles[h].delete();
+      for (int n = 0; n < tracker_entries; n++)
+        send(h, 0, 0, 1, h, 64, h * 2048 + 64 * n, 'h30_0000 + 4096 * n);
+      send_marker(h, 1);
+      drain(2000);
+      if (handler_cycles[h].size() != tracker_entries)
+        fail($sformatf("handler %0d stream gave %0d descriptors", h, handler_cycles[h].size()));
+      else
+        for (int n = 0; n < tracker_entries; n++) begin
+          latency = handler_cycles[h][n] - beat_cycles[h][n] - 1;
+          if (latency > worst)
+            worst = latency;
+          if (latency > 10)
+            fail($sformatf("handler %0d stream command %0d took %0d cycles", h, n, latency));
+        end
+    end
+    record_cycles = 0;
+    $display("FIGURE stream_latency_cycles %0d", worst);
   endtask
 
   task automatic run_ordering();
@@ -1034,6 +1116,47 @@ module dce_tb;
     expected_rejects = 0;
     check_reject_registers();
     run_register_errors();
+    run_shift_clock_apb();
+  endtask
+
+  // In test_mode the pclk mux selects scan_clk0, which stays low here, so an
+  // access driven on pclk must neither finish nor change WIN_INDEX. The select
+  // changes while clk and pclk are low, to avoid a clock glitch.
+  task automatic run_shift_clock_apb();
+    bit [31:0] value;
+    bit        answered;
+    apb_write_check(ADDR_WIN_INDEX, 32'h21);
+    @(negedge pclk);
+    @(negedge clk);
+    #(period_ns / 10.0);
+    test_mode = 1;
+
+    @(posedge pclk);
+    apb_sel    <= 1;
+    apb_enable <= 0;
+    apb_write  <= 1;
+    apb_addr   <= ADDR_WIN_INDEX;
+    apb_wdata  <= 32'h5A;
+    @(posedge pclk);
+    apb_enable <= 1;
+    answered = 0;
+    repeat (20) begin
+      @(posedge pclk);
+      answered |= apb_ready;
+    end
+    apb_sel    <= 0;
+    apb_enable <= 0;
+    if (answered)
+      fail("APB access finished on pclk with test_mode high");
+
+    @(negedge pclk);
+    @(negedge clk);
+    #(period_ns / 10.0);
+    test_mode = 0;
+    apb_read(ADDR_WIN_INDEX, value);
+    if (value != 32'h21)
+      fail($sformatf("WIN_INDEX %h after a write on pclk in test_mode", value));
+    apb_write_check(ADDR_WIN_INDEX, 0);
   endtask
 
   task automatic run_register_errors();
