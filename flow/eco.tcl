@@ -115,7 +115,11 @@ puts "SRAM clock buffers added: [llength $driven]"
 remove_fillers
 global_route -start_incremental
 
+# The test pins' nets are repaired too, with their case analysis lifted.
+set test_inputs [get_ports {scan_en test_mode scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+unset_case_analysis $test_inputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin

@@ -1,0 +1,60 @@
+==========================
+Acklins-DCE verification
+==========================
+
+The engine is checked by a self-checking testbench against a reference model, by two Murphi
+models of its protocols, by mutants of the RTL and by simulations of the final netlist. The
+testbench drives only the block's pins and reads back only pins and APB registers.
+
+1. Testbench
+============
+
+``tb/dce_tb.sv`` runs one test per run, chosen by ``+test``, and ends each with ``BENCH PASS`` or
+the first failure. The reference model ``tb/dce_model.sv`` predicts every descriptor, event and
+register value. The runs are listed in the table below.
+
+========== ====================================================================================
+Run        Contents
+========== ====================================================================================
+latency    uncontended first-burst latency, a port held at ready low, exact event timing
+workload   sustained traffic on all handlers with completions after 32 cycles (burst rate),
+           then each handler's tracker depth of commands alone, each within 10 cycles
+ordering   overlap and fence rules within a handler, free order across handlers
+bursts     256-byte and 4 KB cuts of the target and scratchpad addresses
+rejects    window, bounds and opcode rejects, register errors, an APB access in test_mode
+resets     each reset alone at random phases, an access in the first cycle after it ends
+bist       BIST on every SRAM, signatures against the model, a planted SRAM fault
+window     window table loads through APB between commands that use the table
+tagwrap    one tag held per bank while the tag ring wraps
+========== ====================================================================================
+
+2. Mutants
+==========
+
+The sign-off mutant run catches 29 of 30 mutants of all logic and 18 of 20 of the control logic.
+Three survive. Each was read against the RTL, and the argument is given below. No test was
+written for them.
+
+- Mutant 2 loads the BIST address register in every sequencer state, where the RTL holds it in
+  IDLE, DRAIN and FINISHED. The next address is 0 in those states, and the sequencer never reads
+  the register back. Read and write strobes follow only states that load the same address in both
+  versions, so the collars see a different address only while their SRAM is idle. No pin can
+  differ.
+- Mutant 106 changes the window lookup's handler only while the lookup is not valid. Every load
+  that uses it is qualified by the valid bit, and the scoreboard's write word takes it only while
+  its write enable is low. No pin can differ.
+- Mutant 90 adds reads of the host DMA bank 0 SRAM on completions for tags 128 and up. Outside
+  test_mode that data is used only in the cycle after a read that both versions make. In
+  test_mode the SRAM enables are forced off, and a completion processed on the shift clocks
+  would see the changed output. The specification does not define completions in test_mode, so
+  this mutant stands as a known weakness of the bench.
+
+3. Netlist simulations
+======================
+
+Sign-off runs the same nine runs on the synthesized and the final netlists, which includes the
+BIST run with its signature checks. Two short simulations of the project's own run on the final
+netlist in Icarus Verilog. ``scripts/scan_shift.py`` shifts a random pattern through all 16
+chains, each group on its own staggered shift clock, and compares every bit at ``scan_out``.
+``scripts/four_state.py`` resets the block and checks that none of its control outputs is unknown
+afterwards.
