@@ -4,7 +4,9 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build/eco.odb
+# The routed database is the ECO's, or the detailed route's with FINISH_FROM=route.
+set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
+read_db $build/$routed.odb
 read_corners
 source $platform/setRC.tcl
 set clock_tree_built 1

@@ -5,26 +5,39 @@ Run table
 Each run of the design is listed in the table below, with its record beside this file. Slack is at
 the SS corner in ``func``.
 
-=========== ====== ========= ========== ========= ======== ========= ==========
-Run         Stage  WNS       TNS        Hold      Overflow DRC count Area
-=========== ====== ========= ========== ========= ======== ========= ==========
-place_first repair -171.8 ps -197.1 ns  +13.3 ps  33,767   not run   13,968 um2
-me2         repair -134.3 ps -19.9 ns   not run   not run  not run   14,975 um2
-me3         repair -90.5 ps  -4.3 ns    not run   not run  not run   14,888 um2
-me4         repair -9.8 ps   -0.17 ns   not run   not run  not run   15,063 um2
-me4         cts    -13.6 ps  -0.05 ns   -6.1 ps   not run  not run   15,825 um2
-me4         hold   not run   not run    -0.3 ps   not run  not run   15,914 um2
-dce         repair -7.1 ps   -0.20 ns   not run   not run  not run   not read
-dce         cts    -3.4 ps   -0.009 ns  -3.2 ps   not run  not run   not read
-dce         hold   not run   not run    -1.3 ps   not run  not run   not read
-dce         groute not read  not read   not read  106      not run   not read
-dce         groute -189.1 ps -41.3 ns   not read  0        not run   not read
-dce         route  not read  not read   not read  0        0 (DRT)   not read
-=========== ====== ========= ========== ========= ======== ========= ==========
+=========== ======= ========= ========= ========= ======== ========= ==========
+Run         Stage   WNS       TNS       Hold      Overflow DRC count Area
+=========== ======= ========= ========= ========= ======== ========= ==========
+place_first repair  -171.8 ps -197.1 ns +13.3 ps  33,767   not run   13,968 um2
+me2         repair  -134.3 ps -19.9 ns  not run   not run  not run   14,975 um2
+me3         repair  -90.5 ps  -4.3 ns   not run   not run  not run   14,888 um2
+me4         repair  -9.8 ps   -0.17 ns  not run   not run  not run   15,063 um2
+me4         cts     -13.6 ps  -0.05 ns  -6.1 ps   not run  not run   15,825 um2
+me4         hold    not run   not run   -0.3 ps   not run  not run   15,914 um2
+dce         repair  -7.1 ps   -0.20 ns  not run   not run  not run   not read
+dce         cts     -3.4 ps   -0.009 ns -3.2 ps   not run  not run   not read
+dce         hold    not run   not run   -1.3 ps   not run  not run   not read
+dce         groute  not read  not read  not read  106      not run   not read
+dce         groute  -189.1 ps -41.3 ns  not read  0        not run   not read
+dce         route   not read  not read  not read  0        0 (DRT)   not read
+dce         signoff -232.8 ps -54.8 ns  -167.7 ps 0        0 (drc)   11,989 um2
+dce_new     groute  -243.6 ps -43.4 ns  -118.7 ps 0        not run   not read
+dce_new     grepair -166.9 ps -6.4 ns   -23.8 ps  0        not run   not read
+dce2        repair  -7.1 ps   -0.20 ns  not run   not run  not run   not read
+dce2        cts     -4.5 ps   -0.024 ns -5.0 ps   not run  not run   15,866 um2
+dce2        hold    not run   not run   0.0 ps    not run  not run   not read
+dce2        groute  -220.4 ps -36.7 ns  -43.9 ps  0        not run   not read
+dce2        grepair -74.2 ps  -0.59 ns  -4.0 ps   0        not run   not read
+=========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
 corner, in func after the tree and in shift after the shift repair; both follow a legalization that
 moved cells after the hold repair. Run dce is the flow's own ``make route BUILD=build/dce`` from a clean build folder at commit
-1ae31c2, which also buffers the test pins in placement repair. The records are ``place_first.rst``,
-``place_closure.rst`` and ``route_first.rst``. The
-overflow of place_first is from a trial global route outside the flow.
+1ae31c2, which also buffers the test pins in placement repair. Its signoff row is the first whole
+sign-off run, whose hold figure is at SS. Runs dce_new and dce2 are at commit 604c752, with every
+repair under sign-off's derates; dce2 also has its own clock buffer for each SRAM and smaller
+clusters in the trees. The grepair rows follow the repair on global-route parasitics. The detailed
+route of dce_new finished with no violation, but its database was never written, because the route
+script was edited while the stage was reading it. The records are ``place_first.rst``,
+``place_closure.rst``, ``route_first.rst`` and ``signoff_first.rst``. The overflow of place_first
+is from a trial global route outside the flow.
