@@ -197,7 +197,7 @@ script-cases: $(BUILD)/final.v $(BUILD)/final.odb
 
 ci: ci-function ci-flow
 
-ci-function:
+ci-function: kit
 	signoff run signoff/dce.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 CI_FLOW := build/ci/flow

@@ -28,16 +28,21 @@ dce2        cts     -4.5 ps   -0.024 ns -5.0 ps   not run  not run   15,866 um2
 dce2        hold    not run   not run   0.0 ps    not run  not run   not read
 dce2        groute  -220.4 ps -36.7 ns  -43.9 ps  0        not run   not read
 dce2        grepair -74.2 ps  -0.59 ns  -4.0 ps   0        not run   not read
+dce2        route   not read  not read  not read  0        0 (DRT)   not read
+dce2        signoff -72.6 ps  -1.87 ns  -9.3 ps   0        0 (drc)   11,966 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
 corner, in func after the tree and in shift after the shift repair; both follow a legalization that
 moved cells after the hold repair. Run dce is the flow's own ``make route BUILD=build/dce`` from a clean build folder at commit
 1ae31c2, which also buffers the test pins in placement repair. Its signoff row is the first whole
-sign-off run, whose hold figure is at SS. Runs dce_new and dce2 are at commit 604c752, with every
-repair under sign-off's derates; dce2 also has its own clock buffer for each SRAM and smaller
-clusters in the trees. The grepair rows follow the repair on global-route parasitics. The detailed
+sign-off run, whose hold figure is at SS. Run dce_new has the netlist and route stage of commit
+604c752 (bus ports kept, routing repaired under sign-off's derates) on the earlier repair and tree
+stages. Run dce2 is commit 604c752 from placement repair on, with every repair under the derates,
+its own clock buffer for each SRAM and smaller clusters in the trees. The grepair rows follow the repair on global-route parasitics. The detailed
 route of dce_new finished with no violation, but its database was never written, because the route
-script was edited while the stage was reading it. The records are ``place_first.rst``,
-``place_closure.rst``, ``route_first.rst`` and ``signoff_first.rst``. The overflow of place_first
+script was edited while the stage was reading it; dce2 lost its first one the same way and was
+routed again from the stage's checkpoint. Its signoff row has the worst hold of any mode and corner
+(shift, FF). The records are ``place_first.rst``, ``place_closure.rst``, ``route_first.rst``,
+``signoff_first.rst`` and ``signoff_dce2.rst``. The overflow of place_first
 is from a trial global route outside the flow.

@@ -27,12 +27,16 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # SRAMs, kit views with own models
 # ----------------------------------------------------------------------------
+# The kit's views carry placeholder internal power, so each SRAM is read from
+# the flow's run-time copy without it and counts its specified estimate alone.
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = "build/kit/lib/fakeregfile_128x64.lib"
 model = ["sim/sram_fault_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = "build/kit/lib/fakeram7_128x64.lib"
 model = ["sim/sram_fault_pkg.sv", "sim/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------

@@ -6,49 +6,68 @@ against a table of 128 windows, cuts them into burst descriptors for the host DM
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-![Routed layout, run dce](runs/layout.png)
+![Routed layout, run dce2](runs/layout.png)
 
-The picture shows the routed database of run dce: eight queue SRAMs along the north edge, the window
+The picture shows the routed database of run dce2: eight queue SRAMs along the north edge, the window
 pair at the south centre and the scoreboard pairs south-west and south-east.
 
-The design is not signed off. It has been taken through placement, scan stitching, the clock trees,
-hold repair and detailed routing; extraction, GDS and the whole sign-off run are not done yet.
+The design is not signed off. Run dce2 has been taken to GDS and through a whole sign-off run in
+every mode (`runs/signoff.csv`, `runs/signoff_dce2.rst`), which ended SIGNOFF FAIL with 24 checks
+passed and setup, hold, clock tree, slew and IR drop misses. Each miss stands in `signoff/pending`
+with its figure.
+
+The RTL is frozen at commit ecd755d. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets against measured results
 
+Run dce2 is the flow of commit 604c752 from placement repair on, with the detailed route restarted
+from the route stage's own global-route checkpoint and the final views written by `flow/finish.tcl`
+of commit 925237b without the eco stage. Its figures are sign-off's unless a script is named.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup, placed | 1.0 ns at SS, WNS no worse than -50 ps | -7.1 ps WNS, -0.20 ns TNS | dce, 1ae31c2 (`runs/place_closure.rst`) |
-| Core clock, setup, after the tree | 1.0 ns at SS | -3.4 ps WNS, -8.5 ps TNS, placement parasitics | dce, 1ae31c2 |
-| Core clock, hold | FF, func and shift | -3.2 ps func, -1.3 ps shift, after legalization | dce, 1ae31c2 |
-| Group trees | means within 20 ps | 529 to 543 ps, 13.9 ps apart | dce, 1ae31c2, `scripts/clock_groups.tcl` |
-| Cells | at most 100,000, aim 50,000 | 60,373 at synthesis, 75,373 after hold repair | dce, 1ae31c2 |
+| Core clock, setup | 1.0 ns at SS with 5% OCV | -72.6 ps WNS, 116 endpoints, -1.87 ns TNS | dce2, sign-off |
+| Core clock, hold | FF and SS, func and shift | -5.9 ps func (3 endpoints), -9.3 ps shift (4 endpoints), both at FF | dce2, sign-off |
+| Port registers | within 50 ps of the clock mean | up to 61.7 ps, 86 of 878 | dce2, sign-off |
+| Clock pin slew | 60 ps at TT | 105 ps, 94 of 14,634 pins | dce2, sign-off |
+| Group trees | means within 20 ps | 526 to 545 ps, 18.9 ps apart, extracted | dce2, `scripts/clock_groups.tcl` |
+| Cells | at most 100,000, aim 50,000 | 60,359 at synthesis, 75,406 placed | dce2, sign-off |
 | `TRACKER_ENTRIES` | 6 to 12, nearest 50,000 cells | 6 | `runs/synth_count.rst`, 8fd43f8 |
-| Burst rate, workload run | at least 99.9% | 100.0% | `make ci`, ecd755d |
-| First-burst latency | at most 10 cycles | 8 cycles | `make ci`, ecd755d |
-| Mutants caught | 85% of all, 70% of control | 28 of 30, 16 of 20 | `make ci`, ecd755d |
-| Global route | no overflow | 0 overflows; -189.1 ps WNS on global-route parasitics | dce, d379826 (`runs/route_first.rst`) |
-| Detailed route | no violation | 0 router violations | dce, d379826 |
-| Functional IR drop | 2.4% at peak | not measured | needs a routed run |
-| Shift IR drop | 3% | not measured | needs a routed run |
-| SLVT share of cells | at most 32% | 1.8% after hold repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
-| Hold buffers | under 8% of cell area | 3.7% after func and shift repair | dce, 1ae31c2, `scripts/cell_shares.tcl` |
-| Starting utilization | 54% | 54.00%, die 314.496 x 82.080 um | dce, 1ae31c2 |
+| Burst rate, workload run | at least 99.9% | 100.0% | dce2, sign-off |
+| First-burst latency | at most 10 cycles | 8 cycles | dce2, sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | dce2, sign-off |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | dce2, sign-off |
+| Global route | no overflow | 0 overflows; -74.2 ps WNS after its repair | dce2, 604c752 |
+| Detailed route | no violation | 0 router violations, DRC clean beyond stock rules | dce2, sign-off |
+| Functional IR drop | 2.4% at peak | VDD 5.88%, VSS 9.03% at 113 mW | dce2, sign-off |
+| Shift IR drop | 3% | VDD 0.72%, VSS 0.71% | dce2, `scripts/shift_ir.tcl` |
+| SLVT share of cells | at most 32% | 2.37% | dce2, `scripts/cell_shares.tcl` |
+| Hold buffers | under 8% of cell area | 3.51% | dce2, `scripts/cell_shares.tcl` |
+| Starting utilization | 54% | 54.00%, die 314.496 x 82.080 um, 25,813.8 um2 | dce2, `scripts/check_floorplan.tcl` |
 
 ## State of the work
 
-Closed: the specification, interface and review documents under `doc/`, the RTL of every unit, the
-testbench and reference model under `tb/`, the SRAM models under `sim/`, both Murphi models under
-`model/` (run by `make model`), the mode constraints under `constraints/`, and the flow from
-synthesis through placement, scan stitching, placement repair, the group clock trees and hold
-repair in func and shift. `make ci` passes.
+Closed: the specification, interface, integration, review and verification documents under `doc/`,
+the RTL of every unit, the testbench and reference model under `tb/`, the SRAM models under `sim/`,
+both Murphi models under `model/` (run by `make model`), the mode constraints under `constraints/`,
+and the flow from synthesis to GDS: placement, scan stitching, placement repair, the group clock
+trees, hold repair in func and shift, routing with a repair on global-route parasitics, the eco
+stage (`flow/eco.tcl`), the final views and the GDS. On the final netlist of dce2 the scan shift
+simulation passes on all 16 chains and the four-state simulation finds no unknown control output
+after reset; sign-off runs the bench, BIST included, on both netlists. `make script-cases` shows
+each of the project's own scripts failing on a bad input. `make ci` passes.
 
-Open: detailed routing is clean, but timing on the routed wires is not read (global-route parasitics
-gave -189 ps), and extraction, GDS and the whole sign-off run are not done (`flow/finish.tcl`,
-`scripts/stream_gds.py` have not run). The figures after the tree use placement parasitics, not extracted ones. The scan
-shift and four-state simulations (`scripts/scan_shift.py`, `scripts/four_state.py`) pass on the
-netlist after hold repair, not yet on a routed one, and the shift IR script is not written. Every
-open item stands in `signoff/pending` with its figure, and the runs are recorded in `runs/`.
+Open: the misses in `signoff/pending`. The eco stage's repair reached +10.4 ps setup and +10.0 ps
+hold on the extracted parasitics of dce2, but its router run was stopped when the machine ran out
+of memory beside a sign-off run, so no database of it has been signed off yet. Functional IR drop
+needs a stronger grid or more feed points, which means a new power grid stage and a full run.
+
+Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
+because the specification does not define completions in test_mode (`doc/verification.rst`). The
+crossing from the last register of chain 2 (`apb_rdata[28]`) to `scan_out[2]` is listed with a
+reason and not verified. `make` rebuilds a stage when the content of its scripts changes; the
+flow settings in `flow/config.tcl` feed every stage from synthesis on.
 
 ## Tools
 
@@ -60,7 +79,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` cou
 
     make ci
 
-This runs `signoff run signoff/dce.toml --only lock,design,bench,mutants`, then the flow from
+This runs `signoff run signoff/dce.toml --only lock,design,bench,mutants,coverage`, then the flow from
 synthesis through global placement and scan stitching with its checks (`check_setup` in every mode,
 `check_floorplan`, and `make check-cases`, which shows `check_floorplan` rejecting a broken copy),
 and `signoff run --early` on the placed database.
