@@ -100,10 +100,12 @@ $(BUILD)/hold.odb: $(BUILD)/cts.odb $(call sums,flow/hold_shift.tcl)
 $(BUILD)/route.odb: $(BUILD)/hold.odb $(call sums,flow/route.tcl)
 	/usr/bin/time -f "route %e s" -o $(BUILD)/route.time $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
 
+# The eco stage stays out of the chain to the GDS until its router run completes:
+# on run dce2 the router found 2.8 million violations in its first pass and crashed.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
 	/usr/bin/time -f "eco %e s" -o $(BUILD)/eco.time $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sums,flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/route.odb $(call sums,flow/finish.tcl)
 	/usr/bin/time -f "finish %e s" -o $(BUILD)/finish.time $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
 
 $(BUILD)/final.v: $(BUILD)/final.odb

@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-# The routed database is the ECO's, or the detailed route's with FINISH_FROM=route.
-set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco"}]
+# The routed database is the detailed route's, or the eco stage's with FINISH_FROM=eco.
+set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
 read_db $build/$routed.odb
 read_corners
 source $platform/setRC.tcl

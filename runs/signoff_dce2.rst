@@ -9,8 +9,8 @@ Run dce2 took the netlist of commit 604c752 (bus ports kept) from placement repa
 routing with every repair stage under sign-off's derates, the SRAMs on clock buffers of their own
 and tree clusters of at most 16 sinks within 25 um. The route stage's detailed route was lost once
 (below) and was run again from the stage's own ``global_route.odb`` checkpoint with the stage's fill
-and routing commands, in 33 minutes on 14 threads with no router violation. ``flow/finish.tcl`` of
-commit 925237b wrote the views with ``FINISH_FROM=route``, so without the eco stage, and
+and routing commands, in 33 minutes on 14 threads with no router violation. ``flow/finish.tcl`` wrote
+the views from the detailed route, without the eco stage, and
 ``signoff run signoff/dce.toml --record`` ran on them in 20 minutes. The power and IR checks were
 then run again with ``--only power,ir --record`` after ``signoff/dce.toml`` named the SRAMs'
 run-time views. The verdict was SIGNOFF FAIL with 24 checks passed, as the table below shows.
@@ -59,11 +59,22 @@ never written.
 The eco stage then ran on the routed database. On extracted parasitics it started from the same
 -72.6 ps as sign-off, and its repairs reached +10.4 ps setup and +10.0 ps hold with 390 hold
 buffers and 3,975 nets to route again. Its first router run was killed by the kernel when it ran
-beside the sign-off run and the machine ran out of memory (signal 9 after 906 s).
+beside the sign-off run and the machine ran out of memory (signal 9 after 906 s). The second,
+alone on 12 threads, found 2.8 million violations in its first pass and crashed:
+
+::
+
+    Completing 100% with 2819607 violations.
+    Error: checkConnectivity break, net pclk
+    Command terminated by signal 11
+
+The router of a fresh session does not appear to take the kept wires as routed, so the stage stays
+out of the chain to the GDS (``make eco`` alone) until that is understood.
 
 3. Next
 =======
 
-- Sign off the eco stage's database, which also buffers scan_clk0 and repairs the shift clock nets.
+- Make the eco stage's router run complete, then sign off its database, which also buffers
+  scan_clk0 and repairs the shift clock nets.
 - Strengthen the grid under the south-edge SRAMs or feed it from more points, for the VSS drop.
 - Build the trees below the clock gates from smaller clusters, and balance the port registers.

@@ -23,7 +23,7 @@ failing test.
 
 Run dce2 is the flow of commit 604c752 from placement repair on, with the detailed route restarted
 from the route stage's own global-route checkpoint and the final views written by `flow/finish.tcl`
-of commit 925237b without the eco stage. Its figures are sign-off's unless a script is named.
+from the detailed route. Its figures are sign-off's unless a script is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -52,15 +52,17 @@ Closed: the specification, interface, integration, review and verification docum
 the RTL of every unit, the testbench and reference model under `tb/`, the SRAM models under `sim/`,
 both Murphi models under `model/` (run by `make model`), the mode constraints under `constraints/`,
 and the flow from synthesis to GDS: placement, scan stitching, placement repair, the group clock
-trees, hold repair in func and shift, routing with a repair on global-route parasitics, the eco
-stage (`flow/eco.tcl`), the final views and the GDS. On the final netlist of dce2 the scan shift
+trees, hold repair in func and shift, routing with a repair on global-route parasitics, the final
+views and the GDS. On the final netlist of dce2 the scan shift
 simulation passes on all 16 chains and the four-state simulation finds no unknown control output
 after reset; sign-off runs the bench, BIST included, on both netlists. `make script-cases` shows
 each of the project's own scripts failing on a bad input. `make ci` passes.
 
-Open: the misses in `signoff/pending`. The eco stage's repair reached +10.4 ps setup and +10.0 ps
-hold on the extracted parasitics of dce2, but its router run was stopped when the machine ran out
-of memory beside a sign-off run, so no database of it has been signed off yet. Functional IR drop
+Open: the misses in `signoff/pending`. The eco stage (`make eco`, outside the chain to the GDS)
+repaired dce2 on its extracted parasitics to +10.4 ps setup and +10.0 ps hold, but its router run
+does not complete: the first attempt was killed when the machine ran out of memory beside a
+sign-off run, and the second found 2.8 million violations in its first pass and crashed after a
+connectivity error on net pclk. No database of it has been signed off. Functional IR drop on VSS
 needs a stronger grid or more feed points, which means a new power grid stage and a full run.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
