@@ -158,6 +158,7 @@ signoff: $(BUILD)/final.gds script-cases
 	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
 	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
+	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/sram_clock_lead.log scripts/sram_clock_lead.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SOURCES=$(BUILD)/power_sources.toml \
 	  REPORT=$(BUILD)/shift_ir.rpt $(OPENROAD) -log $(BUILD)/shift_ir.log scripts/shift_ir.tcl
 	signoff run signoff/dce.toml --record --out build/signoff/dce

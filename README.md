@@ -32,6 +32,7 @@ from the detailed route. Its figures are sign-off's unless a script is named.
 | Port registers | within 50 ps of the clock mean | up to 61.7 ps, 86 of 878 | dce2, sign-off |
 | Clock pin slew | 60 ps at TT | 105 ps, 94 of 14,634 pins | dce2, sign-off |
 | Group trees | means within 20 ps | 526 to 545 ps, 18.9 ps apart, extracted | dce2, `scripts/clock_groups.tcl` |
+| SRAM clock pins | about 40 ps ahead of their collar registers | 12.4 to 50.6 ps ahead, 32.3 ps on average, extracted | dce2, `scripts/sram_clock_lead.tcl` |
 | Cells | at most 100,000, aim 50,000 | 60,359 at synthesis, 75,406 placed | dce2, sign-off |
 | `TRACKER_ENTRIES` | 6 to 12, nearest 50,000 cells | 6 | `runs/synth_count.rst`, 8fd43f8 |
 | Burst rate, workload run | at least 99.9% | 100.0% | dce2, sign-off |
