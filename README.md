@@ -41,7 +41,7 @@ from the detailed route. Its figures are sign-off's unless a script is named.
 | Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | dce2, sign-off |
 | Global route | no overflow | 0 overflows; -74.2 ps WNS after its repair | dce2, 604c752 |
 | Detailed route | no violation | 0 router violations, DRC clean beyond stock rules | dce2, sign-off |
-| Functional IR drop | 2.4% at peak | VDD 5.88%, VSS 9.03% at 113 mW | dce2, sign-off |
+| Functional IR drop | 2.4% at peak | VDD 2.37%, VSS 3.63% at 43.4 mW, SRAMs from the run-time views | dce2, sign-off (`--only power,ir`) |
 | Shift IR drop | 3% | VDD 0.72%, VSS 0.71% | dce2, `scripts/shift_ir.tcl` |
 | SLVT share of cells | at most 32% | 2.37% | dce2, `scripts/cell_shares.tcl` |
 | Hold buffers | under 8% of cell area | 3.51% | dce2, `scripts/cell_shares.tcl` |
@@ -54,8 +54,7 @@ the RTL of every unit, the testbench and reference model under `tb/`, the SRAM m
 both Murphi models under `model/` (run by `make model`), the mode constraints under `constraints/`,
 and the flow from synthesis to GDS: placement, scan stitching, placement repair, the group clock
 trees, hold repair in func and shift, routing with a repair on global-route parasitics, the final
-views and the GDS. On the final netlist of dce2 the scan shift
-simulation passes on all 16 chains and the four-state simulation finds no unknown control output
+views and the GDS. On the final netlist of dce2 the scan shift simulation passes on all 16 chains and the four-state simulation finds no unknown control output
 after reset; sign-off runs the bench, BIST included, on both netlists. `make script-cases` shows
 each of the project's own scripts failing on a bad input. `make ci` passes.
 
@@ -65,6 +64,8 @@ does not complete: the first attempt was killed when the machine ran out of memo
 sign-off run, and the second found 2.8 million violations in its first pass and crashed after a
 connectivity error on net pclk. No database of it has been signed off. Functional IR drop on VSS
 needs a stronger grid or more feed points, which means a new power grid stage and a full run.
+`make signoff` has not yet run from a clean checkout in one go; the stages of dce2 ran as the run
+table records.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
