@@ -32,8 +32,8 @@ tagwrap    one tag held per bank while the tag ring wraps
 ==========
 
 The sign-off mutant run catches 29 of 30 mutants of all logic and 18 of 20 of the control logic.
-Three survive. Each was read against the RTL, and the argument is given below. No test was
-written for them.
+Three survive. The argument for each, from reading the RTL, is given below. None was proved by a
+tool, and no test was written for them.
 
 - Mutant 2 loads the BIST address register in every sequencer state, where the RTL holds it in
   IDLE, DRAIN and FINISHED. The next address is 0 in those states, and the sequencer never reads

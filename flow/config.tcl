@@ -107,6 +107,39 @@ set slew_margin    20
 set cap_margin     20
 set setup_margin   0.0
 set hold_margin    0.0
+set test_inputs    {scan_en test_mode scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# buffer_ports skips inputs under case analysis, which left scan_clk0 driving
+# its two clock muxes straight from the pin (run dce2). Each shift clock pin
+# whose net has a load other than a buffer gets a buffer beside the pin.
+proc buffer_shift_clock_ports {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_clk[0-3]$} [$port getName]]} { continue }
+    set net  [$port getNet]
+    set bare 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![string match BUF* [[[$term getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} { continue }
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMax] + 2 * $dbu) / double($dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name "[$port getName]_port_buffer"
+  }
+}
+
+# The test pins are held by case analysis in func, so the repair would leave
+# scan_en (one pin per flop), test_mode and the shift clocks unbuffered. They
+# are repaired with the case analysis lifted, which is then restored.
+proc repair_design_with_test_pins {} {
+  set pins [get_ports $::test_inputs]
+  unset_case_analysis $pins
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 $pins
+}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -115,28 +115,8 @@ puts "SRAM clock buffers added: [llength $driven]"
 remove_fillers
 global_route -start_incremental
 
-# buffer_ports skips inputs under case analysis, which left scan_clk0 driving
-# its two clock muxes straight from the pin.
-foreach port [$block getBTerms] {
-  if {![regexp {^scan_clk[0-3]$} [$port getName]]} { continue }
-  set net [$port getNet]
-  set bare 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && ![string match BUF* [[[$term getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {!$bare} { continue }
-  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMax] + 2 * $dbu) / double($dbu)}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name "[$port getName]_port_buffer"
-}
-
-# The test pins' nets are repaired too, with their case analysis lifted.
-set test_inputs [get_ports {scan_en test_mode scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
-unset_case_analysis $test_inputs
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 $test_inputs
+buffer_shift_clock_ports
+repair_design_with_test_pins
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $route_hold_margin

@@ -16,14 +16,8 @@ set_variation
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
-
-# The test pins are held by case analysis in func, so the repair would leave
-# scan_en (one pin per flop), test_mode and the shift clocks unbuffered. They
-# are repaired with the case analysis lifted, which is then restored.
-set test_inputs [get_ports {scan_en test_mode scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
-unset_case_analysis $test_inputs
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 $test_inputs
+buffer_shift_clock_ports
+repair_design_with_test_pins
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 estimate_parasitics -placement

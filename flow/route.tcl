@@ -37,7 +37,7 @@ report_worst_slack -min -digits 1 >> $build/global_route.rpt
 # ----------------------------------------------------------------------------
 # Routed wires load the placement's drivers more than its estimate did, which
 # broke the slew limit on long nets and left setup 0.2 ns short (run dce).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_with_test_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt

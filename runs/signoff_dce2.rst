@@ -68,13 +68,14 @@ alone on 12 threads, found 2.8 million violations in its first pass and crashed:
     Error: checkConnectivity break, net pclk
     Command terminated by signal 11
 
-The router of a fresh session does not appear to take the kept wires as routed, so the stage stays
-out of the chain to the GDS (``make eco`` alone) until that is understood.
+The cause was not found. The stage stays out of the chain to the GDS (``make eco`` alone) until
+its router run completes.
 
 3. Next
 =======
 
-- Make the eco stage's router run complete, then sign off its database, which also buffers
-  scan_clk0 and repairs the shift clock nets.
+- Make the eco stage's router run complete, then sign off its database.
+- Run the flow again from placement repair, which now buffers scan_clk0 and, like the route
+  stage, repairs the shift clock nets with their case analysis lifted.
 - Strengthen the grid under the south-edge SRAMs or feed it from more points, for the VSS drop.
 - Build the trees below the clock gates from smaller clusters, and balance the port registers.

@@ -23,7 +23,9 @@ failing test.
 
 Run dce2 is the flow of commit 604c752 from placement repair on, with the detailed route restarted
 from the route stage's own global-route checkpoint and the final views written by `flow/finish.tcl`
-from the detailed route. Its figures are sign-off's unless a script is named.
+from the detailed route. Its figures are sign-off's unless a script is named. Since then placement
+repair buffers the shift clock pins and the route stage repairs their nets with case analysis
+lifted; no run has used those two changes yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
