@@ -7,7 +7,9 @@ BUILD       ?= build/dce
 KIT         ?= build/kit
 RTL_OVERLAY ?=
 PLATFORM    := /opt/orfs/flow/platforms/asap7
-export NUM_THREADS BUILD KIT RTL_OVERLAY
+FLOW_ROOT   := $(CURDIR)
+DR_LOCK     ?= $(BUILD)/droute.lock
+export NUM_THREADS BUILD KIT RTL_OVERLAY FLOW_ROOT
 
 RTL         := $(wildcard rtl/*.sv) design.json $(if $(RTL_OVERLAY),$(wildcard $(RTL_OVERLAY)/*.sv))
 CONSTRAINTS := $(wildcard constraints/*)
@@ -16,7 +18,7 @@ OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 MODES       := func mbist shift
 MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
 
-.PHONY: kit synth floorplan pdn scan place stitch repair cts hold route eco finish gds modes check check-cases clean
+.PHONY: kit synth floorplan pdn scan place stitch repair cts hold groute route eco finish gds modes check check-cases clean
 
 # A stage that fails leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
@@ -40,7 +42,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Run-time kit copies
 # ----------------------------------------------------------------------------
-kit: $(KIT)/.done
+kit: $(KIT)/.done $(KIT)/.typical
 
 # The SRAM views lose their internal power groups, so each SRAM counts its estimate alone.
 $(KIT)/.done:
@@ -52,9 +54,21 @@ $(KIT)/.done:
 	  python3 scripts/strip_internal_power.py $(PLATFORM)/lib/NLDM/$$macro.lib $(KIT)/lib/$$macro.lib; done
 	touch $@
 
+# Typical corner, where the clock pin slew limit is judged
+$(KIT)/.typical:
+	mkdir -p $(KIT)/lib
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_TT_*.lib.gz; do \
+	  gunzip -c $$file > $(KIT)/lib/$$(basename $$file .gz); done
+	cp $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib $(KIT)/lib/
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+# OpenROAD reads a script as it runs it, so an edit under a running stage
+# breaks it. Each stage runs from its own copy of the flow scripts.
+stage = mkdir -p $(BUILD)/flow/$(1) && cp flow/*.tcl $(BUILD)/flow/$(1)/ && \
+  /usr/bin/time -f "$(1) %e s" -o $(BUILD)/$(1).time $(OPENROAD) -log $(BUILD)/$(1).log $(BUILD)/flow/$(1)/$(2)
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -64,6 +78,7 @@ stitch: $(BUILD)/stitch.odb
 repair: $(BUILD)/repair.odb $(BUILD)/check_repair.done
 cts: $(BUILD)/cts.odb
 hold: $(BUILD)/hold.odb
+groute: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
@@ -74,39 +89,47 @@ $(BUILD)/synth.v: $(KIT)/.done $(call sums,$(RTL) flow/synth.tcl flow/config.tcl
 	/usr/bin/time -f "synth %e s" -o $(BUILD)/synth.time yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call sums,flow/floorplan.tcl $(CONSTRAINTS))
-	/usr/bin/time -f "floorplan %e s" -o $(BUILD)/floorplan.time $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+	$(call stage,floorplan,floorplan.tcl)
 
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call sums,flow/pdn.tcl)
-	/usr/bin/time -f "pdn %e s" -o $(BUILD)/pdn.time $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+	$(call stage,pdn,pdn.tcl)
 
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call sums,flow/scan_swap.tcl)
-	/usr/bin/time -f "scan %e s" -o $(BUILD)/scan.time $(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
+	$(call stage,scan,scan_swap.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/scan.odb $(call sums,flow/place.tcl)
-	/usr/bin/time -f "place %e s" -o $(BUILD)/place.time $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+	$(call stage,place,place.tcl)
 
 $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sums,flow/scan_stitch.tcl)
-	/usr/bin/time -f "stitch %e s" -o $(BUILD)/stitch.time $(OPENROAD) -log $(BUILD)/stitch.log flow/scan_stitch.tcl
+	$(call stage,stitch,scan_stitch.tcl)
 
 $(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) $(call sums,flow/place_repair.tcl)
-	/usr/bin/time -f "repair %e s" -o $(BUILD)/repair.time $(OPENROAD) -log $(BUILD)/repair.log flow/place_repair.tcl
+	$(call stage,repair,place_repair.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(call sums,flow/cts.tcl)
-	/usr/bin/time -f "cts %e s" -o $(BUILD)/cts.time $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
+	$(call stage,cts,cts.tcl)
 
 $(BUILD)/hold.odb: $(BUILD)/cts.odb $(call sums,flow/hold_shift.tcl)
-	/usr/bin/time -f "hold %e s" -o $(BUILD)/hold.time $(OPENROAD) -log $(BUILD)/hold.log flow/hold_shift.tcl
+	$(call stage,hold,hold_shift.tcl)
 
-$(BUILD)/route.odb: $(BUILD)/hold.odb $(call sums,flow/route.tcl)
-	/usr/bin/time -f "route %e s" -o $(BUILD)/route.time $(OPENROAD) -log $(BUILD)/route.log flow/route.tcl
+$(BUILD)/global_route.odb: $(BUILD)/hold.odb $(call sums,flow/groute.tcl)
+	$(call stage,groute,groute.tcl)
+
+# Detailed routing peaks near 29 GB, so two routers never run side by side.
+$(BUILD)/route.odb: $(BUILD)/global_route.odb $(call sums,flow/droute.tcl)
+	flock $(DR_LOCK) $(MAKE) --no-print-directory droute-locked
+
+.PHONY: droute-locked
+droute-locked:
+	$(call stage,route,droute.tcl)
 
 # The eco stage stays out of the chain to the GDS until its router run completes:
 # on run dce2 the router found 2.8 million violations in its first pass and crashed.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
-	/usr/bin/time -f "eco %e s" -o $(BUILD)/eco.time $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
+	$(call stage,eco,eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/route.odb $(call sums,flow/finish.tcl)
-	/usr/bin/time -f "finish %e s" -o $(BUILD)/finish.time $(OPENROAD) -log $(BUILD)/finish.log flow/finish.tcl
+	$(call stage,finish,finish.tcl)
 
 $(BUILD)/final.v: $(BUILD)/final.odb
 

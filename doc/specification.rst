@@ -138,8 +138,9 @@ cell area.
 ============
 
 The die is a 4:1 strip. The core area follows from the 54% starting utilization, counted as
-standard cells plus macros over the core. The derivation is given in the table below. The cell area
-is the plan's estimate and stays an estimate until the first synthesis replaces it.
+standard cells plus macros over the core. The outline was derived once, at RTL freeze, from the
+synthesized cell area, and is a fixed figure from then on. The derivation is given in the table
+below.
 
 =================================== =====================================================
 Quantity                            Value
@@ -147,10 +148,14 @@ Quantity                            Value
 12 ``fakeregfile_128x64``           12 x 8.36 x 33.6 = 3,371 um2
 2 ``fakeram7_128x64``               2 x 16.72 x 21.6 = 722 um2
 Macros                              4,093 um2
-Standard cells (estimate)           about 7,500 um2
-Core at 54%                         (7,500 + 4,093) / 0.54 = about 21,500 um2
-Core outline at 4:1 (estimate)      about 293 x 73 um
+Standard cells at freeze            8,931 um2 (synthesized netlist, scan flops counted as plain)
+Core at 54%                         (8,931 + 4,093) / 0.54 = 24,119 um2
+Core outline at 4:1                 310.176 x 77.760 um (whole sites and rows)
+Die, 2.16 um margin                 314.496 x 82.080 um = 25,813.8 um2
 =================================== =====================================================
+
+The placed design must show a starting utilization of 54% within one point. A cell count that
+moves further than that after freeze is a change of the outline and needs a new derivation.
 
 The eight lanes sit side by side along the north edge at a pitch of one eighth of the width, each
 queue SRAM against the north edge with its pins above it. The arbiter and window stage sit at the

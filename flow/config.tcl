@@ -2,7 +2,8 @@
 # config.tcl : flow settings by stage
 # ============================================================================
 
-set root       [file normalize [file join [file dirname [info script]] ..]]
+# Stages run from a copy of the scripts in the build folder, and name the checkout in FLOW_ROOT.
+set root       [expr {[info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : [file normalize [file join [file dirname [info script]] ..]]}]
 set build      [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build/dce"}]
 set kit        [expr {[info exists ::env(KIT)] ? $::env(KIT) : "$root/build/kit"}]
 set platform   /opt/orfs/flow/platforms/asap7
@@ -25,6 +26,10 @@ set macro_libs     [list $kit/lib/fakeregfile_128x64.lib $kit/lib/fakeram7_128x6
 # Fast corner, for hold repair after the clock tree
 set fast_libs      {}
 foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
+
+# Typical corner, where the clock pin slew limit is judged
+set typ_libs       {}
+foreach lib $slow_libs { lappend typ_libs [string map {_SS_ _TT_} $lib] }
 
 # Sign-off times every mode with 5% on-chip variation and 10% on the SRAMs'
 # typical-only views, so the flow repairs against the same derates.
@@ -58,8 +63,13 @@ set macros         {fakeregfile_128x64 fakeram7_128x64}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze from 54% starting utilization, 8,931.1 um2 of
+# cells and 4,093.1 um2 of SRAMs at 4:1; check_floorplan holds the resulting
+# utilization to 54% within one point.
 set utilization    0.54
 set aspect         4.0
+set core_width     310.176
+set core_height    77.760
 set core_margin    2.16
 set site           asap7sc7p5t
 set macro_halo     2.0

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Die from utilization
+# Die
 # ----------------------------------------------------------------------------
 # Utilization counts cells and macros over the core, so the macros are part of the area.
 set cell_area  0.0
@@ -34,9 +34,6 @@ foreach inst [$block getInsts] {
 
 set row_height  0.270
 set site_width  0.054
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -66,7 +66,10 @@ pdngen
 check_power_grid -net VDD -error_file $build/pdn_vdd.rpt
 check_power_grid -net VSS -error_file $build/pdn_vss.rpt
 
-# Bump feeds, one point per M9 strap of the bump's net that its pad overlaps
+# Bump feeds: the M9 points under each pad, tiling every strap of the bump's
+# net that the pad overlaps along the pad's height. One point per strap at the
+# bump centre crowded each feed's current into a 1.6 um square, and off the M8
+# crossings of VSS it read 11 mV before any cell (run dce2).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
@@ -83,7 +86,12 @@ foreach {net x y} [bump_centres $die_width $die_height] {
       set bottom [expr {[$wire yMin] / double($dbu)}]
       set top    [expr {[$wire yMax] / double($dbu)}]
       if {$right <= $x - $pad_size / 2 || $left >= $x + $pad_size / 2 || $y < $bottom || $y > $top} continue
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+      set width [expr {$right - $left}]
+      set steps [expr {int(round($pad_size / $width))}]
+      for {set step 0} {$step < $steps} {incr step} {
+        set point [expr {$y - $pad_size / 2 + ($step + 0.5) * $width}]
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $point]
+      }
       incr found
     }
   }

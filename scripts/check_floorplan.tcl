@@ -47,6 +47,11 @@ puts [format "utilization_pct   %.2f" $utilization]
 if {$stage eq "place" && abs($utilization - 100 * $::utilization_target) > 1.0} {
   fail [format "utilization %.2f%% is not within a point of %.0f%%" $utilization [expr {100 * $::utilization_target}]]
 }
+set core_size [list [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts [format "core_um           %.3f x %.3f" {*}$core_size]
+if {abs([lindex $core_size 0] - $core_width) > 0.001 || abs([lindex $core_size 1] - $core_height) > 0.001} {
+  fail [format "core %.3f x %.3f um is not the frozen outline %.3f x %.3f um" {*}$core_size $core_width $core_height]
+}
 set shape [expr {double([$core dx]) / [$core dy]}]
 puts [format "core_aspect       %.2f" $shape]
 if {abs($shape - $aspect) > 0.1} { fail [format "core aspect %.2f is not %.1f" $shape $aspect] }

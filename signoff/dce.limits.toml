@@ -93,3 +93,9 @@ min = 99.9
 [[goal]]
 figure = "bench_first_burst_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 54% starting utilization of cells and SRAMs,
+# core 310.176 x 77.760 um (4:1) inside a 2.16 um margin, die 314.496 x 82.080 um
+[[goal]]
+figure = "die_area_um2"
+max = 25814

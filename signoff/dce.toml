@@ -42,10 +42,13 @@ model = ["sim/sram_fault_pkg.sv", "sim/fakeram7_128x64.sv"]
 # ----------------------------------------------------------------------------
 # Power, bump feeds over the 314.496 x 82.080 um die
 # ----------------------------------------------------------------------------
-# One point on each M9 strap of the bump's net that its 16 um pad overlaps, as the pdn stage writes them.
+# The M9 points under each 16 um pad, as the pdn stage writes them to power_sources.toml.
+# The power window is the workload's sustained section at peak load.
 [power]
-sources.VDD = [["M9", 39.160, 16.040], ["M9", 29.160, 16.040], ["M9", 139.160, 16.040], ["M9", 129.160, 16.040], ["M9", 239.160, 16.040], ["M9", 229.160, 16.040], ["M9", 89.160, 66.040], ["M9", 79.160, 66.040], ["M9", 189.160, 66.040], ["M9", 179.160, 66.040], ["M9", 289.160, 66.040], ["M9", 279.160, 66.040]]
-sources.VSS = [["M9", 84.160, 16.040], ["M9", 74.160, 16.040], ["M9", 184.160, 16.040], ["M9", 174.160, 16.040], ["M9", 284.160, 16.040], ["M9", 274.160, 16.040], ["M9", 34.160, 66.040], ["M9", 24.160, 66.040], ["M9", 134.160, 66.040], ["M9", 124.160, 66.040], ["M9", 234.160, 66.040], ["M9", 224.160, 66.040]]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
+sources.VDD = [["M9", 39.160, 8.840], ["M9", 39.160, 10.440], ["M9", 39.160, 12.040], ["M9", 39.160, 13.640], ["M9", 39.160, 15.240], ["M9", 39.160, 16.840], ["M9", 39.160, 18.440], ["M9", 39.160, 20.040], ["M9", 39.160, 21.640], ["M9", 39.160, 23.240], ["M9", 29.160, 8.840], ["M9", 29.160, 10.440], ["M9", 29.160, 12.040], ["M9", 29.160, 13.640], ["M9", 29.160, 15.240], ["M9", 29.160, 16.840], ["M9", 29.160, 18.440], ["M9", 29.160, 20.040], ["M9", 29.160, 21.640], ["M9", 29.160, 23.240], ["M9", 139.160, 8.840], ["M9", 139.160, 10.440], ["M9", 139.160, 12.040], ["M9", 139.160, 13.640], ["M9", 139.160, 15.240], ["M9", 139.160, 16.840], ["M9", 139.160, 18.440], ["M9", 139.160, 20.040], ["M9", 139.160, 21.640], ["M9", 139.160, 23.240], ["M9", 129.160, 8.840], ["M9", 129.160, 10.440], ["M9", 129.160, 12.040], ["M9", 129.160, 13.640], ["M9", 129.160, 15.240], ["M9", 129.160, 16.840], ["M9", 129.160, 18.440], ["M9", 129.160, 20.040], ["M9", 129.160, 21.640], ["M9", 129.160, 23.240], ["M9", 239.160, 8.840], ["M9", 239.160, 10.440], ["M9", 239.160, 12.040], ["M9", 239.160, 13.640], ["M9", 239.160, 15.240], ["M9", 239.160, 16.840], ["M9", 239.160, 18.440], ["M9", 239.160, 20.040], ["M9", 239.160, 21.640], ["M9", 239.160, 23.240], ["M9", 229.160, 8.840], ["M9", 229.160, 10.440], ["M9", 229.160, 12.040], ["M9", 229.160, 13.640], ["M9", 229.160, 15.240], ["M9", 229.160, 16.840], ["M9", 229.160, 18.440], ["M9", 229.160, 20.040], ["M9", 229.160, 21.640], ["M9", 229.160, 23.240], ["M9", 89.160, 58.840], ["M9", 89.160, 60.440], ["M9", 89.160, 62.040], ["M9", 89.160, 63.640], ["M9", 89.160, 65.240], ["M9", 89.160, 66.840], ["M9", 89.160, 68.440], ["M9", 89.160, 70.040], ["M9", 89.160, 71.640], ["M9", 89.160, 73.240], ["M9", 79.160, 58.840], ["M9", 79.160, 60.440], ["M9", 79.160, 62.040], ["M9", 79.160, 63.640], ["M9", 79.160, 65.240], ["M9", 79.160, 66.840], ["M9", 79.160, 68.440], ["M9", 79.160, 70.040], ["M9", 79.160, 71.640], ["M9", 79.160, 73.240], ["M9", 189.160, 58.840], ["M9", 189.160, 60.440], ["M9", 189.160, 62.040], ["M9", 189.160, 63.640], ["M9", 189.160, 65.240], ["M9", 189.160, 66.840], ["M9", 189.160, 68.440], ["M9", 189.160, 70.040], ["M9", 189.160, 71.640], ["M9", 189.160, 73.240], ["M9", 179.160, 58.840], ["M9", 179.160, 60.440], ["M9", 179.160, 62.040], ["M9", 179.160, 63.640], ["M9", 179.160, 65.240], ["M9", 179.160, 66.840], ["M9", 179.160, 68.440], ["M9", 179.160, 70.040], ["M9", 179.160, 71.640], ["M9", 179.160, 73.240], ["M9", 289.160, 58.840], ["M9", 289.160, 60.440], ["M9", 289.160, 62.040], ["M9", 289.160, 63.640], ["M9", 289.160, 65.240], ["M9", 289.160, 66.840], ["M9", 289.160, 68.440], ["M9", 289.160, 70.040], ["M9", 289.160, 71.640], ["M9", 289.160, 73.240], ["M9", 279.160, 58.840], ["M9", 279.160, 60.440], ["M9", 279.160, 62.040], ["M9", 279.160, 63.640], ["M9", 279.160, 65.240], ["M9", 279.160, 66.840], ["M9", 279.160, 68.440], ["M9", 279.160, 70.040], ["M9", 279.160, 71.640], ["M9", 279.160, 73.240]]
+sources.VSS = [["M9", 84.160, 8.840], ["M9", 84.160, 10.440], ["M9", 84.160, 12.040], ["M9", 84.160, 13.640], ["M9", 84.160, 15.240], ["M9", 84.160, 16.840], ["M9", 84.160, 18.440], ["M9", 84.160, 20.040], ["M9", 84.160, 21.640], ["M9", 84.160, 23.240], ["M9", 74.160, 8.840], ["M9", 74.160, 10.440], ["M9", 74.160, 12.040], ["M9", 74.160, 13.640], ["M9", 74.160, 15.240], ["M9", 74.160, 16.840], ["M9", 74.160, 18.440], ["M9", 74.160, 20.040], ["M9", 74.160, 21.640], ["M9", 74.160, 23.240], ["M9", 184.160, 8.840], ["M9", 184.160, 10.440], ["M9", 184.160, 12.040], ["M9", 184.160, 13.640], ["M9", 184.160, 15.240], ["M9", 184.160, 16.840], ["M9", 184.160, 18.440], ["M9", 184.160, 20.040], ["M9", 184.160, 21.640], ["M9", 184.160, 23.240], ["M9", 174.160, 8.840], ["M9", 174.160, 10.440], ["M9", 174.160, 12.040], ["M9", 174.160, 13.640], ["M9", 174.160, 15.240], ["M9", 174.160, 16.840], ["M9", 174.160, 18.440], ["M9", 174.160, 20.040], ["M9", 174.160, 21.640], ["M9", 174.160, 23.240], ["M9", 284.160, 8.840], ["M9", 284.160, 10.440], ["M9", 284.160, 12.040], ["M9", 284.160, 13.640], ["M9", 284.160, 15.240], ["M9", 284.160, 16.840], ["M9", 284.160, 18.440], ["M9", 284.160, 20.040], ["M9", 284.160, 21.640], ["M9", 284.160, 23.240], ["M9", 274.160, 8.840], ["M9", 274.160, 10.440], ["M9", 274.160, 12.040], ["M9", 274.160, 13.640], ["M9", 274.160, 15.240], ["M9", 274.160, 16.840], ["M9", 274.160, 18.440], ["M9", 274.160, 20.040], ["M9", 274.160, 21.640], ["M9", 274.160, 23.240], ["M9", 34.160, 58.840], ["M9", 34.160, 60.440], ["M9", 34.160, 62.040], ["M9", 34.160, 63.640], ["M9", 34.160, 65.240], ["M9", 34.160, 66.840], ["M9", 34.160, 68.440], ["M9", 34.160, 70.040], ["M9", 34.160, 71.640], ["M9", 34.160, 73.240], ["M9", 24.160, 58.840], ["M9", 24.160, 60.440], ["M9", 24.160, 62.040], ["M9", 24.160, 63.640], ["M9", 24.160, 65.240], ["M9", 24.160, 66.840], ["M9", 24.160, 68.440], ["M9", 24.160, 70.040], ["M9", 24.160, 71.640], ["M9", 24.160, 73.240], ["M9", 134.160, 58.840], ["M9", 134.160, 60.440], ["M9", 134.160, 62.040], ["M9", 134.160, 63.640], ["M9", 134.160, 65.240], ["M9", 134.160, 66.840], ["M9", 134.160, 68.440], ["M9", 134.160, 70.040], ["M9", 134.160, 71.640], ["M9", 134.160, 73.240], ["M9", 124.160, 58.840], ["M9", 124.160, 60.440], ["M9", 124.160, 62.040], ["M9", 124.160, 63.640], ["M9", 124.160, 65.240], ["M9", 124.160, 66.840], ["M9", 124.160, 68.440], ["M9", 124.160, 70.040], ["M9", 124.160, 71.640], ["M9", 124.160, 73.240], ["M9", 234.160, 58.840], ["M9", 234.160, 60.440], ["M9", 234.160, 62.040], ["M9", 234.160, 63.640], ["M9", 234.160, 65.240], ["M9", 234.160, 66.840], ["M9", 234.160, 68.440], ["M9", 234.160, 70.040], ["M9", 234.160, 71.640], ["M9", 234.160, 73.240], ["M9", 224.160, 58.840], ["M9", 224.160, 60.440], ["M9", 224.160, 62.040], ["M9", 224.160, 63.640], ["M9", 224.160, 65.240], ["M9", 224.160, 66.840], ["M9", 224.160, 68.440], ["M9", 224.160, 70.040], ["M9", 224.160, 71.640], ["M9", 224.160, 73.240]]
 
 # ----------------------------------------------------------------------------
 # Ports outside the specification's budgets

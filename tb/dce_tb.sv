@@ -847,7 +847,11 @@ module dce_tb;
     start_count = descriptor_count;
     for (int h = 0; h < 8; h++)
       shares[h] = handler_descriptors[h];
+
+    // bounds of the sustained section, the power window at peak load
+    $display("FIGURE sustained_from_ns %0.1f", $realtime);
     clocks(2000);
+    $display("FIGURE sustained_to_ns %0.1f", $realtime);
     total = descriptor_count - start_count;
     $display("FIGURE burst_rate_pct %0.2f", 100.0 * total / 2000.0);
     if (total < 1998)

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing on M2 to M7
+# groute.tcl : global route and repair on its parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
@@ -57,26 +57,3 @@ report_tns -digits 1 >> $build/global_route.rpt
 report_worst_slack -min -digits 1 >> $build/global_route.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/global_route_drv.rpt
 write_db $build/global_route.odb
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-# Filler goes in after the last repair and before detailed routing, so the
-# router sees the final rows.
-# Each threshold flavour has its own implant, so each gets its own filler.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $build/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-write_db $build/route.odb
