@@ -2,88 +2,278 @@
 Acklins-DCE integration notes
 =====================================
 
-1. Placement in the chip
-========================
+1. Block
+========
 
-The chip carries four copies of ``dce``, one per handler cluster of eight cores. Each copy is a 4:1
-strip placed between its handler cluster, on the north long edge, and the host DMA and network
-transmit fabric, on the south long edge. APB and test pins are on the west edge. Copies share no
-signal. Each copy has its own APB window, its own fabric ports and its own BIST.
+``dce`` is one flat ASAP7 block of 314.496 x 82.080 um with 14 SRAMs, clocked at 1.0 GHz. The chip
+places four copies, one per handler cluster. Each copy is a 4:1 strip with its handler cluster on
+the north long edge, the host DMA and network transmit fabrics on the south long edge, and APB and
+test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
+BIST.
 
-2. Clocks
+The block is not yet signed off. Figures marked run dce2 come from the routed run dce2 and its
+whole sign-off run, and will be replaced by those of the final sign-off run. Run dce2 ended its
+sign-off with misses in setup (72.6 ps at SS), hold (9.3 ps at FF), the clock tree and slew.
+
+2. Views
+========
+
+``make views`` writes the hand-off views from the final database of a run into
+``build/<run>/views/``. The Liberty models, one corner per session, and the LEF abstract are written
+from the extracted final database. The SDC read for them has no driving cells, so the input arcs
+carry no driver that the chip would add a second time. The views are listed in the table below.
+
+=============== ======================================================== =====================
+View            Content                                                  Corners or modes
+=============== ======================================================== =====================
+GDS             routed block with the standard cell layouts. The SRAMs   one view
+                have no layout in the kit and stay as their abstracts,
+                so the chip merges their layout.
+LEF abstract    outline, signal and supply pins, obstructions            one view
+Liberty         timing model of the block                                SS, TT, FF in func
+Netlists        final netlist, with and without supply pins              one view
+SPEF            extracted parasitics of the routed block                 one per corner
+SDC             constraints of the block                                 func, mbist, shift
+=============== ======================================================== =====================
+
+The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
+files carry the same parasitics (113.6 pF of wire capacitance at every corner, run dce2).
+
+======== ======== ============ ========================================================
+Corner   Supply   Temperature  Libraries
+======== ======== ============ ========================================================
+SS       0.63 V   100 C        standard cells, LVT, RVT and SLVT
+TT       0.70 V   25 C         standard cells, LVT, RVT and SLVT
+FF       0.77 V   0 C          standard cells, LVT, RVT and SLVT
+SRAM     0.70 V   25 C         both SRAM views, the only corner of the kit, used at every
+                               corner with a cell derate of 0.90 early and 1.10 late
+======== ======== ============ ========================================================
+
+Because the SRAM views exist at the typical corner only, every arc through an SRAM in the SS and FF
+models is an estimate. The SRAM views ask 50 ps of setup and hold on every input at every corner.
+
+3. Pins
+=======
+
+The pins are placed by edge as the table below shows. North and south pins are on M5 and west pins
+on M4. The spans are the pin centres along the edge in run dce2, measured from the lower left
+corner of the die.
+
+======= ============================================================== ===== ====================
+Edge    Pins                                                           Layer Span (um)
+======= ============================================================== ===== ====================
+north   ``cmd_valid``, ``cmd_data``, ``cmd_ready``, handler ``i``       M5    x 29.2 to 285.3
+        above lane ``i``
+north   ``evt_valid``, ``evt_done``, ``evt_error``                     M5    x 30.1 to 285.1
+north   ``clk``, ``rst_n``                                             M5    x 157.1 and 157.3
+south   ``dma_valid``, ``dma_desc``, ``dma_ready``, ``dma_cpl_valid``, M5    x 131.2 to 152.2
+        ``dma_cpl``
+south   ``ntx_valid``, ``ntx_desc``, ``ntx_ready``, ``ntx_cpl_valid``, M5    x 162.3 to 183.3
+        ``ntx_cpl``
+west    ``apb_*``, ``pclk``, ``presetn``                               M4    y 33.6 to 48.4
+west    ``scan_out``, ``scan_clk0`` to ``scan_clk3``, ``test_mode``    M4    y 33.7 to 48.3
+west    ``scan_in``, ``scan_en``                                       M4    y 78.9 to 81.2
+======= ============================================================== ===== ====================
+
+The external budgets are given in the table below. Each is the part of the cycle left outside the
+pin, for inputs and outputs alike, with a minimum of 0. It is measured from the clock at the register
+nearest the block's mean clock arrival (section 4).
+
+============================== ==================== ========================================
+Pins                           func and mbist       shift
+============================== ==================== ========================================
+north (``cmd_*``, ``evt_*``)   400 ps on ``clk``    4 ns on the clock of the lane's group
+south (``dma_*``, ``ntx_*``)   500 ps on ``clk``    4 ns on ``scan_clk2`` (descriptors and
+                                                    ready) or ``scan_clk3`` (completions)
+APB (``apb_*``)                4 ns on ``pclk``     4 ns on ``scan_clk0``
+``scan_in``, ``scan_out``      200 ps on ``clk``    4 ns on the clock of the chain's group
+``rst_n``, ``presetn``         asynchronous         held at 1
+``test_mode``, ``scan_en``     held at 0            held at 1
+============================== ==================== ========================================
+
+Inside the block this leaves 570 ps north, 470 ps south and 5.97 ns for APB after the 30 ps setup
+uncertainty. Every pin is registered except ``dma_ready`` and ``ntx_ready``, which drive the enables
+of the egress output register and skid buffer directly with about 430 ps left, so the fabrics must
+send them from a flop. Sign-off times every input from a ``BUFx2_ASAP7_75t_R`` and every output into
+5 fF. The chip must drive no weaker and load no heavier, or time the block from the Liberty with its
+own drivers. In shift the tester holds the functional inputs still and ignores the functional
+outputs. Completions and events are valid-only and are never stalled.
+
+4. Clocks
 =========
 
-The clocks of one copy are given in the table below.
+The clocks are given in the table below.
 
-=============================== ============== =============================================================
-Clock                           Period         Source
-=============================== ============== =============================================================
-``clk``                         1.0 ns         core clock of the cluster, pin on the north edge near centre
-``pclk``                        10 ns          APB clock, asynchronous to ``clk``
-``scan_clk0`` to ``scan_clk3``  10 ns          shift clocks, rising at 2.5g ns and falling 1.25 ns later
-=============================== ============== =============================================================
+=============================== ============================ ===================== ===========
+Clock                           Period                       Waveform (ns)         Modes
+=============================== ============================ ===================== ===========
+``clk``                         1.0 ns                       0, 0.5                func, mbist
+``pclk``                        10 ns, asynchronous to clk   0, 5                  func, mbist
+``scan_clk0`` to ``scan_clk3``  10 ns (100 MHz)              2.5g, 2.5g + 1.25     shift
+=============================== ============================ ===================== ===========
 
-The four shift clocks must reach each copy with their 2.5 ns offsets kept, because the grid is sized
-for one group's edge at a time. Where copies share shift clocks, the chip offsets or staggers them so
-that the chip-level shift IR stays within its own limit. The block's IR limits are its share of the
-chip's, because the drops of the levels add.
+The mean clock arrival at the block's registers, measured from the clock pin, is given in the table
+below (run dce2, sign-off on extracted parasitics).
 
-3. Resets
+============== ======== ======== ========
+Clock          SS       TT       FF
+============== ======== ======== ========
+``clk``        501 ps   351 ps   266 ps
+``pclk``       261 ps   178 ps   133 ps
+``scan_clk0``  498 ps   345 ps   260 ps
+``scan_clk1``  594 ps   411 ps   311 ps
+``scan_clk2``  660 ps   466 ps   362 ps
+``scan_clk3``  624 ps   431 ps   326 ps
+============== ======== ======== ========
+
+The chip must balance the registers that face the block (handler cores and fabric ports) to the
+block's mean register arrival, which is the ``clk`` pin plus about 500 ps at SS, and not to the pin.
+Balanced to the pin, the block's outputs would lose about 500 ps of setup and its inputs about
+500 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
+section 3 hold at every port. In run dce2 they lie up to 61.7 ps from it at SS (86 of 878 over),
+which is open. ``clk`` feeds four group trees through their clock muxes beside the pin. Their means
+are balanced to within 20 ps (526 to 545 ps at SS with the 5% late derate, 18.9 ps apart, run dce2).
+
+The shift waveforms are given in the table below. The four shift clocks must reach the pins of every
+copy at 100 MHz with their offsets of 2.5 ns kept, because the package and grid are sized for one
+group's edge at a time and not for a full-chip shift edge. The group trees add 498 to 660 ps at SS
+(run dce2), so every edge still falls inside its own slot at the registers. Where copies share
+shift clocks, the chip staggers the copies so that its own shift IR limit holds.
+
+======== ========== ========== =============
+Group    Rise (ns)  Fall (ns)  Slot (ns)
+======== ========== ========== =============
+0        0.00       1.25       0.0 to 2.5
+1        2.50       3.75       2.5 to 5.0
+2        5.00       6.25       5.0 to 7.5
+3        7.50       8.75       7.5 to 10.0
+======== ========== ========== =============
+
+5. Resets
 =========
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, may assert and
-release at any time, and are synchronized inside on both edges. The effect of each reset alone is
-given in the specification. After a core reset the engine enable bit is 0 and the window table
-keeps its contents. Both resets must be held inactive in shift.
+Each domain has one reset pin, as the table below shows. Both pins are asynchronous to every clock
+and may assert and release at any time. Each is synchronized on assertion and release by two flops
+in its own domain, and every flop resets synchronously from the registered reset, so the domain's
+clock must run while its reset is asserted. The path from each pin to its synchronizer is bounded
+to 1 ns.
 
-4. Ports by edge
-================
+=========== ======== ======= ===========================================================
+Pin         Domain   Active  Effect alone
+=========== ======== ======= ===========================================================
+``rst_n``   core     low     empties the queues, trackers, arbiter, window and splitter
+                             stages, egress buffers and scoreboard live bits, clears the
+                             message counters, engine enable bit and error log, and
+                             stops BIST
+``presetn`` APB      low     clears ``WIN_INDEX`` and ``WIN_DATA0`` to ``WIN_DATA3`` and
+                             abandons any handshake in progress
+=========== ======== ======= ===========================================================
 
-The ports are grouped by edge in the table below. The external delays are the block's budgets.
+A core reset keeps the window SRAM contents and every pclk register. While the core domain is in
+reset, every ``cmd_ready``, ``dma_valid``, ``ntx_valid`` and ``evt_valid`` is low, completions are
+ignored, and an APB access to a core register ends with ``apb_slverr``. Completions owed from before
+the reset are dropped and counted as stale, so the fabrics must be drained before software sets the
+engine enable bit again. An APB reset alone holds ``apb_ready`` low and leaves traffic through the
+engine and the core registers unaffected. In ``test_mode`` each synchronizer passes its pin, and in
+shift both pins are held at 1.
 
-======= ================================================================ ============== ==========
-Edge    Ports                                                            Connects to    External
-======= ================================================================ ============== ==========
-north   ``cmd_valid``, ``cmd_data``, ``cmd_ready`` above each lane       handler cores  400 ps
-north   ``evt_valid``, ``evt_done``, ``evt_error``                       handler cores  400 ps
-north   ``clk``, ``rst_n`` near centre                                   cluster clock
-south   ``dma_*``, west half                                             host DMA       500 ps
-south   ``ntx_*``, east half                                             network        500 ps
-west    ``apb_*``, ``pclk``, ``presetn``                                 APB            4 ns
-west    ``test_mode``, ``scan_en``, ``scan_clk0`` to ``3``, ``scan_in``, chip test      4 ns
-        ``scan_out``
-======= ================================================================ ============== ==========
+6. Power
+========
 
-Every port is registered at the pin except ``dma_ready`` and ``ntx_ready``, which reach the egress
-register enables within about 430 ps. The fabric must send ``dma_ready`` and ``ntx_ready`` from a
-flop. Completions must never be stalled, and each fabric sends one completion per command after it
-has accepted the command's last burst.
+The grid is fed from a bump array on a 50 um grid centred on the die, in two rows at half the die
+height plus and minus 25 um. VDD and VSS alternate in a checkerboard, with a 16 um pad each. M8 and
+M9 carry the grid from the bumps to the M7 mesh, and the supply pins are full-height M9 straps
+1.6 um wide at a 10 um pitch for each net. The IR sources are the M9 points under each pad. The
+pad centres are given in the table below in um from the lower left corner of the die (run dce2).
 
-5. Scan and memory BIST
-=======================
+========= ========= ========= ========= ========= ========= =========
+Row       x 32.248  x 82.248  x 132.248 x 182.248 x 232.248 x 282.248
+========= ========= ========= ========= ========= ========= =========
+y 66.040  VSS       VDD       VSS       VDD       VSS       VDD
+y 16.040  VDD       VSS       VDD       VSS       VDD       VSS
+========= ========= ========= ========= ========= ========= =========
 
-In shift, ``test_mode`` and ``scan_en`` are 1, the four groups shift on their own clocks, and both
-resets are held inactive. There are 16 chains, chain ``c`` in group ``c/4``. In ``test_mode`` the
-reset synchronizers pass their pins, and every SRAM enable is forced inactive.
+Functional static IR drop must stay under 3% per rail at 1.25 times peak load, which sign-off
+checks as 2.4% at peak load because static drop is linear in current. Shift static IR drop must stay
+under 3% per rail with half the largest group's scan cells toggling and that edge's charge spread
+over its 2.5 ns slot. These limits are the block's share of the chip's IR budget, because the drops
+of the levels add, so the package, bumps and chip grid must fit in the chip's budget beside them.
+Peak load has every queue busy with single-burst commands, completions every cycle, each 1R1W SRAM
+at 1.5 mW and each single-port SRAM at 2.5 mW. The SRAM figures are estimates.
 
-Memory BIST runs at speed on ``clk`` with ``test_mode`` at 0. Software starts it through APB and
-reads the pass bits and signatures. The fault-free signature of every SRAM is
-``64'hCD1C_91CD_08D5_9C0D``.
+The measured figures are given in the table below. The supplies are ideal at the sources, ten
+points along each M9 strap of the pad's net under each pad, and the drop is taken against 0.63 V
+at SS. Run irtest read the routed database of run dce2 with these sources over the workload's
+sustained section at peak load. The shift figure was taken with the earlier sources, one point on
+each strap at the bump centre, and has not been measured on the present ones.
 
-6. Software sequence
-====================
+=================== ========== ================ ============================================
+Figure              VDD        VSS              Note
+=================== ========== ================ ============================================
+functional IR drop  1.57%      1.76%, 11.1 mV   estimate, 44.7 mW, limit 2.4% (run irtest on
+                                                the dce2 layout)
+shift IR drop       0.72%      0.71%            limit 3%, group 3 with 2,059 of 4,117 scan
+                                                cells toggling, 10.1 mA (run dce2)
+=================== ========== ================ ============================================
 
-The steps below bring a copy into service after a core reset, and after BIST.
+The block's 44.7 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
+power figure and the functional IR drop are estimates.
 
-1. Drain the fabrics, so that no completion from before the reset is still owed.
-2. Clear ``STALE_COUNT`` and ``REJECT_COUNT``.
-3. Load every window that will be used: write ``WIN_INDEX`` and ``WIN_DATA0`` to ``WIN_DATA3``,
-   then write 1 to ``WIN_COMMAND``. Write the valid bit 0 in unused windows.
-4. Set ``CONTROL`` bit 0.
+7. Scan
+=======
 
-To run BIST, clear ``CONTROL`` bit 0, wait until ``STATUS`` bit 1 (idle) is 1, write 1 to
-``BIST_CONTROL``, and poll ``BIST_STATUS`` until bit 16 (done) is 1. A start with the engine busy
-sets bit 18 (refused). Then reload the window table and enable the engine again.
+Every functional flop is a scan flop, and the flops form 16 chains in four groups. Chain ``c`` runs
+from ``scan_in[c]`` to ``scan_out[c]`` in group ``c/4`` and shifts on ``scan_clk[c/4]``. No chain
+leaves its group, and the four reset synchronizer flops are off the chains. In ``test_mode`` the
+pclk domain runs on ``scan_clk0``. The chains are given in the table below (run dce2).
 
-A window is changed only while no command in flight uses it. A counter is reused only after its
-event.
+====== ========== ============== ============== =============
+Group  Chains     Clock          Length         Chained flops
+====== ========== ============== ============== =============
+0      0 to 3     ``scan_clk0``  838            3,352
+1      4 to 7     ``scan_clk1``  931 to 932     3,727
+2      8 to 11    ``scan_clk2``  858 to 859     3,434
+3      12 to 15   ``scan_clk3``  1,029 to 1,030 4,117
+====== ========== ============== ============== =============
+
+A load takes 1,030 shift cycles, or 10.3 us at 100 MHz. Chain 2 ends on the ``apb_rdata[28]``
+register, which also drives ``scan_out[2]``. The test pins and their settings in each mode are given
+in the table below.
+
+================================ ======== ======== ============ ======================================
+Pin                              func     mbist    shift        Function
+================================ ======== ======== ============ ======================================
+``test_mode``                    0        0        1            selects the shift clocks, bypasses the
+                                                                reset synchronizers, disables the SRAMs
+``scan_en``                      0        0        1            loads every flop from its chain
+``scan_clk0`` to ``scan_clk3``   low      low      clocks       shift clock of group 0 to 3
+``scan_in``, ``scan_out``        idle     idle     chain data   16 bits each
+``clk``, ``pclk``                clocks   clocks   low          functional clocks
+================================ ======== ======== ============ ======================================
+
+8. Memory BIST
+==============
+
+BIST runs at speed on ``clk`` with ``test_mode`` at 0, on all 14 SRAMs in parallel. It is started
+and read out through APB in the steps below.
+
+1. Clear ``CONTROL`` bit 0 (0x004), the engine enable.
+2. Wait until ``STATUS`` bit 1 (0x008, engine idle) is 1.
+3. Write 1 to ``BIST_CONTROL`` bit 0 (0x040).
+4. Poll ``BIST_STATUS`` (0x044) until bit 16 (done) is 1. A start with the enable set or the engine
+   busy is refused, sets bit 18 and changes nothing else.
+5. Read the pass bits, ``BIST_STATUS`` bits 13:0, and the signatures ``BIST_SIG_LO`` (0x080 + 8n)
+   and ``BIST_SIG_HI`` (0x084 + 8n).
+6. Reload the window table, which BIST overwrites, and set ``CONTROL`` bit 0 again.
+
+The fault-free signature of every SRAM is ``64'hCD1C_91CD_08D5_9C0D``. SRAM ``n`` is numbered as
+the table below shows.
+
+======== ==========================================
+n        SRAM
+======== ==========================================
+0 to 7   queue of lane 0 to 7
+8, 9     window word 0, word 1
+10, 11   scoreboard host DMA bank 0, bank 1
+12, 13   scoreboard network bank 0, bank 1
+======== ==========================================

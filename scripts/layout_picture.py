@@ -313,10 +313,6 @@ def coverage(region):
     return np.array(cover, float)[::-1] / (sub * sub)
 
 
-def lighten(colour, amount):
-    return tuple(round(channel + (255 - channel) * amount) for channel in colour)
-
-
 font = db.TextGenerator.default_generator()
 
 
