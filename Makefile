@@ -18,7 +18,7 @@ OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 MODES       := func mbist shift
 MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
 
-.PHONY: kit synth floorplan pdn scan place stitch repair cts hold groute route eco finish gds modes check check-cases clean
+.PHONY: kit synth floorplan pdn scan place stitch repair cts hold groute route eco finish gds picture modes check check-cases clean
 
 # A stage that fails leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
@@ -136,8 +136,17 @@ $(BUILD)/final.v: $(BUILD)/final.odb
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sums,scripts/stream_gds.py)
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef" \
+	  -rd lefs="$(LEFS)" \
 	  -rd gds="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)"
+
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+
+# Unit map of the routed block, committed as runs/layout.png
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/final.odb $(call sums,scripts/layout_picture.py)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def $@ --lef $(LEFS)
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
