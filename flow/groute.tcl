@@ -51,6 +51,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
 
+# The hold buffers and their legalization took setup from -18.0 ps back to
+# -71.4 ps (run dce4), so setup is repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_wns -digits 1 >> $build/global_route.rpt
 report_tns -digits 1 >> $build/global_route.rpt

@@ -30,6 +30,10 @@ dce2        groute  -220.4 ps -36.7 ns  -43.9 ps  0        not run   not read
 dce2        grepair -74.2 ps  -0.59 ns  -4.0 ps   0        not run   not read
 dce2        route   not read  not read  not read  0        0 (DRT)   not read
 dce2        signoff -72.6 ps  -1.87 ns  -9.3 ps   0        0 (drc)   11,966 um2
+dce4        repair  -7.1 ps   -0.20 ns  not run   not run  not run   not read
+dce4        cts     -4.5 ps   -0.024 ns -5.0 ps   not run  not run   not read
+dce4        groute  -205.3 ps -33.0 ns  -42.8 ps  0        not run   not read
+dce4        grepair -71.4 ps  -1.04 ns  +7.8 ps   0        not run   not read
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -44,5 +48,10 @@ route of dce_new finished with no violation, but its database was never written,
 script was edited while the stage was reading it; dce2 lost its first one the same way and was
 routed again from the stage's checkpoint. Its signoff row has the worst hold of any mode and corner
 (shift, FF). The records are ``place_first.rst``, ``place_closure.rst``, ``route_first.rst``,
-``signoff_first.rst`` and ``signoff_dce2.rst``. The overflow of place_first
+``signoff_first.rst`` and ``signoff_dce2.rst``. Run dce4 is commit ffaae5b from synthesis on
+(frozen outline, the IR feed points under each pad, shift clock pin buffers and the test pins'
+repair in the route stage); its detailed route was stopped before it started, because the repair
+on global-route parasitics had reached -18.0 ps and lost it again to the hold buffers inserted after
+it. Run irtest is sign-off's power and IR checks on the layout of dce2 with the new feed points and
+power window (``ir_sources.rst``). The overflow of place_first
 is from a trial global route outside the flow.
