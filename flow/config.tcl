@@ -119,6 +119,19 @@ set setup_margin   0.0
 set hold_margin    0.0
 set test_inputs    {scan_en test_mode scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 
+# Wire RC of the placement estimate, per um of Steiner length, from the
+# extracted wires of run dce2. Its nets of 50 to 100 um carried 0.223 fF and
+# 32.5 ohm per um there, against the kit's 0.173 fF, which left the estimate
+# 70 ps kinder than sign-off. Clock nets carried 45.8 ohm and 0.167 fF per um.
+set estimate_signal_rc {0.0325 0.223}
+set estimate_clock_rc  {0.0458 0.167}
+proc set_estimate_rc {} {
+  lassign $::estimate_signal_rc resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  lassign $::estimate_clock_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+}
+
 # buffer_ports skips inputs under case analysis, which left scan_clk0 driving
 # its two clock muxes straight from the pin (run dce2). Each shift clock pin
 # whose net has a load other than a buffer gets a buffer beside the pin.

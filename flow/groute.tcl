@@ -26,7 +26,10 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 set_global_routing_layer_adjustment M2-M7 0.15
-global_route -congestion_iterations 30 -congestion_report_file $build/congestion.rpt -verbose
+# Routed around the SRAMs, the nets of the worst paths doubled in length and
+# capacitance (run dce2). Resistance-aware layer assignment takes the critical
+# nets over the SRAMs on the upper layers instead.
+global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_wns -digits 1 > $build/global_route.rpt
 report_tns -digits 1 >> $build/global_route.rpt

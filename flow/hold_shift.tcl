@@ -8,6 +8,7 @@ read_db $build/cts.odb
 
 read_corners
 source $platform/setRC.tcl
+set_estimate_rc
 set clock_tree_built 1
 read_sdc $root/constraints/shift.sdc
 set_propagated_clock [all_clocks]

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] config.tcl]
 read_db $build/stitch.odb
 foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
 source $platform/setRC.tcl
+set_estimate_rc
 read_sdc $root/constraints/func.sdc
 set_dont_use $dont_use
 set_variation
