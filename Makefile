@@ -185,7 +185,7 @@ clean:
 # ----------------------------------------------------------------------------
 .PHONY: signoff
 
-signoff: $(BUILD)/final.gds script-cases
+signoff: $(BUILD)/final.gds script-cases views views-cases
 	python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
@@ -242,3 +242,4 @@ ci-flow:
 	signoff run signoff/dce.toml --early $(CI_FLOW)/stitch.odb --out $(CI_FLOW)/early
 
 include model/Makefile.inc
+include flow/views.mk
