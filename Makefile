@@ -106,7 +106,7 @@ $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sums,flow/scan_stitch.tcl)
 $(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) $(call sums,flow/place_repair.tcl)
 	$(call stage,repair,place_repair.tcl)
 
-$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(call sums,flow/cts.tcl)
+$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(KIT)/.typical $(call sums,flow/cts.tcl)
 	$(call stage,cts,cts.tcl)
 
 $(BUILD)/hold.odb: $(BUILD)/cts.odb $(call sums,flow/hold_shift.tcl)
