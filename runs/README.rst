@@ -34,6 +34,11 @@ dce4        repair  -7.1 ps   -0.20 ns  not run   not run  not run   not read
 dce4        cts     -4.5 ps   -0.024 ns -5.0 ps   not run  not run   not read
 dce4        groute  -205.3 ps -33.0 ns  -42.8 ps  0        not run   not read
 dce4        grepair -71.4 ps  -1.04 ns  +7.8 ps   0        not run   not read
+dce5        repair  -11.7 ps  -0.36 ns  not run   not run  not run   not read
+dce5        cts     -27.3 ps  -1.22 ns  -0.4 ps   not run  not run   not read
+dce5        hold    not run   not run   +0.2 ps   not run  not run   not read
+dce5        groute  -21.6 ps  -0.40 ns  -14.6 ps  0        not run   not read
+dce5        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -53,5 +58,9 @@ routed again from the stage's checkpoint. Its signoff row has the worst hold of 
 repair in the route stage); its detailed route was stopped before it started, because the repair
 on global-route parasitics had reached -18.0 ps and lost it again to the hold buffers inserted after
 it. Run irtest is sign-off's power and IR checks on the layout of dce2 with the new feed points and
-power window (``ir_sources.rst``). The overflow of place_first
+power window (``ir_sources.rst``). Run dce5 is commit b396f08 from synthesis on: the estimate
+calibrated on dce2's extraction and the resistance-aware global route (``setup_breakdown.rst``), and
+the tree stage with gates clustered by lane, leaf nets regrouped clear of the SRAMs and port
+registers balanced to the clock mean. Its repair and tree rows read worse than dce2's because the
+estimate is now the pessimistic one; its global route before repair is ten times closer. The overflow of place_first
 is from a trial global route outside the flow.
