@@ -168,7 +168,7 @@ $(BUILD)/check_repair.done: $(BUILD)/repair.odb $(call sums,scripts/check_floorp
 
 check: $(BUILD)/check_floorplan.done modes
 
-# Expected failure: the target passes only when check_floorplan rejects the broken copy, for all three reasons.
+# Expected failure: the target passes only when check_floorplan rejects the broken copy, for all four reasons.
 check-cases: $(BUILD)/stitch.odb
 	$(OPENROAD) -log $(BUILD)/case_bad.log tests/cases/bad_floorplan.tcl
 	if CHECK_ODB=$(BUILD)/case_bad.odb CHECK_STAGE=stitch $(OPENROAD) -log $(BUILD)/case_check.log scripts/check_floorplan.tcl; then \
@@ -176,6 +176,7 @@ check-cases: $(BUILD)/stitch.odb
 	grep -q "stands R90" $(BUILD)/case_check.log
 	grep -q "cmd_data\[0\] is on the south edge" $(BUILD)/case_check.log
 	grep -q "chain 7 forks" $(BUILD)/case_check.log
+	grep -q "is not the frozen outline" $(BUILD)/case_check.log
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_floorplan.tcl : rotated macro, moved pin and crossed scan chain
+# bad_floorplan.tcl : rotated macro, moved pin, crossed chain, short core
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow config.tcl]
@@ -37,5 +37,11 @@ foreach term [$chain3 getITerms] {
     $term connect $chain7
   }
 }
+
+# Core one row short of the frozen outline
+set core [$block getCoreArea]
+set short [odb::Rect]
+$short init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 270}]
+$block setCoreArea $short
 
 write_db $build/case_bad.odb
