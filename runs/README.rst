@@ -39,6 +39,9 @@ dce5        cts     -27.3 ps  -1.22 ns  -0.4 ps   not run  not run   not read
 dce5        hold    not run   not run   +0.2 ps   not run  not run   not read
 dce5        groute  -21.6 ps  -0.40 ns  -14.6 ps  0        not run   not read
 dce5        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
+dce5        route   not read  not read  not read  0        0 (DRT)   not read
+dce5        final   -11.7 ps  -0.06 ns  -21.4 ps  0        not run   not read
+dce5        signoff -11.7 ps  -0.065 ns -13.3 ps  0        0 (drc)   12,089 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -62,5 +65,7 @@ power window (``ir_sources.rst``). Run dce5 is commit b396f08 from synthesis on:
 calibrated on dce2's extraction and the resistance-aware global route (``setup_breakdown.rst``), and
 the tree stage with gates clustered by lane, leaf nets regrouped clear of the SRAMs and port
 registers balanced to the clock mean. Its repair and tree rows read worse than dce2's because the
-estimate is now the pessimistic one; its global route before repair is ten times closer. The overflow of place_first
+estimate is now the pessimistic one; its global route before repair is ten times closer. Its final
+row is the flow's own report on the extracted parasitics over every path group, and its signoff row
+the whole sign-off run (``signoff_dce5.rst``), whose hold figure is at SS. The overflow of place_first
 is from a trial global route outside the flow.
