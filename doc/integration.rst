@@ -11,9 +11,10 @@ the north long edge, the host DMA and network transmit fabrics on the south long
 test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
 BIST.
 
-The block is not yet signed off. Figures marked run dce2 come from the routed run dce2 and its
-whole sign-off run, and will be replaced by those of the final sign-off run. Run dce2 ended its
-sign-off with misses in setup (72.6 ps at SS), hold (9.3 ps at FF), the clock tree and slew.
+The block is not yet signed off. Figures marked run dce5 come from the routed run dce5 and its
+whole sign-off run, which ended with misses in setup (11.7 ps at SS), hold (13.3 ps at SS, 4.9 ps
+at FF) and the slew of two pins (323 ps against 320 ps). Figures marked run dce2 or irtest come
+from earlier runs and will be replaced by those of the final sign-off run.
 
 2. Views
 ========
@@ -29,15 +30,26 @@ View            Content                                                  Corners
 GDS             routed block with the standard cell layouts. The SRAMs   one view
                 have no layout in the kit and stay as their abstracts,
                 so the chip merges their layout.
-LEF abstract    outline, signal and supply pins, obstructions            one view
-Liberty         timing model of the block                                SS, TT, FF in func
+LEF abstract    outline, signal pins on M4 and M5, obstructions over     one view
+                M1 to M7, and supply pins on the M8 and M9 straps where
+                the bumps land
+Liberty         late model (``dce_<corner>.lib``, read with ``-max``)    SS, TT, FF in func
+                and early model (``dce_<corner>_early.lib``, read with
+                ``-min``)
 Netlists        final netlist, with and without supply pins              one view
 SPEF            extracted parasitics of the routed block                 one per corner
-SDC             constraints of the block                                 func, mbist, shift
+SDC             constraints of the block, each exception with its reason func, mbist, shift
 =============== ======================================================== =====================
 
+The models carry the constraints' on-chip variation (5% on cells, 10% on the SRAMs) in their
+tables, so the chip must not derate ``dce`` again. Each model is checked against flat timing of the
+same database on one input and one output at every corner (``model_check.rpt``, tolerance 5 ps).
+On run dce5 every figure was within 2.5 ps except the latest arrival of ``cmd_ready[0]`` at SS,
+5.1 ps pessimistic. The SDC names leaf pins of the final netlist as clock references, so it serves
+flat timing of the chip with the netlist, not timing with the models.
+
 The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
-files carry the same parasitics (113.6 pF of wire capacitance at every corner, run dce2).
+files carry the same parasitics (112.1 pF of wire capacitance at every corner, run dce5).
 
 ======== ======== ============ ========================================================
 Corner   Supply   Temperature  Libraries

@@ -18,7 +18,8 @@ Run        Contents
 ========== ====================================================================================
 latency    uncontended first-burst latency, a port held at ready low, exact event timing
 workload   sustained traffic on all handlers with completions after 32 cycles (burst rate),
-           then each handler's tracker depth of commands alone, each within 10 cycles
+           then each handler's tracker depth of commands alone, each within 10 cycles; the
+           sustained section is the power window at peak load
 ordering   overlap and fence rules within a handler, free order across handlers
 bursts     256-byte and 4 KB cuts of the target and scratchpad addresses
 rejects    window, bounds and opcode rejects, register errors, an APB access in test_mode
@@ -58,3 +59,33 @@ netlist in Icarus Verilog. ``scripts/scan_shift.py`` shifts a random pattern thr
 chains, each group on its own staggered shift clock, and compares every bit at ``scan_out``.
 ``scripts/four_state.py`` resets the block and checks that none of its control outputs is unknown
 afterwards.
+
+4. Results
+==========
+
+The figures of the latest whole sign-off run (run dce5, commit b396f08) are given in the table
+below. The bench, mutant and coverage figures are sign-off's, on the RTL, and the netlist runs pass
+on both netlists.
+
+=================================== ==========================================================
+Figure                              Run dce5
+=================================== ==========================================================
+Bench runs, RTL                     17 of 17 items pass
+Gate-level runs, both netlists      18 of 18 items pass, BIST signatures included
+Burst rate, sustained 2,000 cycles  100.0%
+First-burst latency                 8 cycles (limit 10)
+Stalled port latency                8 cycles on each port
+Stream latency                      9 cycles
+Tag wrap rate                       99.8%
+Sustained section                   3,484.5 to 5,484.5 ns of the workload run
+Mutants caught                      29 of 30 of all logic, 18 of 20 of the control logic
+Coverage                            99.3% of lines, 98.7% of branches
+Scan shift, final netlist           pass on 16 chains of 838 to 1,030 flops
+Four-state reset, final netlist     pass, 20 control outputs known
+=================================== ==========================================================
+
+The sign-off run notes that no bench run toggles the four shift clocks, so shift mode is
+exercised only by ``scripts/scan_shift.py``. Equivalence was compared with scan_en and test_mode
+held at 0, and one of its 46,291 compare points (``u_splitter.command_entry[3]``) rests on 20,000
+random cycles rather than a proof.
+

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run irtest: IR feed points and power window
-=========================================
+===========================================
 
 Run dce2 read 3.63% of VSS drop and 2.37% of VDD drop at 43.4 mW, against the specification's 2.4%
 at peak load. The worst VSS point was at the window word-0 SRAM on the south edge, but the drop map

@@ -1,6 +1,6 @@
-=====================================
+==================================================
 Run dce5: whole sign-off of the second closure run
-=====================================
+==================================================
 
 Run dce5 is the flow of commit b396f08 from synthesis to GDS, from an empty build folder, with the
 detailed route at 12 threads and the final views written from the detailed route (the eco stage is
