@@ -123,9 +123,14 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call sums,flow/droute.tcl)
 droute-locked:
 	$(call stage,route,droute.tcl)
 
-# The eco stage stays out of the chain to the GDS until its router run completes:
-# on run dce2 the router found 2.8 million violations in its first pass and crashed.
+# The eco stage stays out of the chain to the GDS until its router run ends
+# clean: on run dce2 it left 7 violations at SRAM pins. It runs the router,
+# so it takes the detailed route's lock.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
+	flock $(DR_LOCK) $(MAKE) --no-print-directory eco-locked
+
+.PHONY: eco-locked
+eco-locked:
 	$(call stage,eco,eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/route.odb $(call sums,flow/finish.tcl)

@@ -4,44 +4,58 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build/route.odb
-read_corners
-source $platform/setRC.tcl
-set clock_tree_built 1
-read_sdc $root/constraints/func.sdc
-set_propagated_clock [all_clocks]
-set_variation
-set_dont_use $dont_use
+# Each mode's constraints are read in a session of their own, because the
+# port budgets of one mode refuse the reference pins of the other. Run
+# without ECO_STEP, this script runs its steps as child sessions of itself.
+set script [file normalize [info script]]
+set step   [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+set modes  {func shift}
+if {$step ni {all extract shift func after}} { error "unknown eco step $step" }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+proc open_design {odb} {
+  read_db $odb
+  read_corners
+  source $::platform/setRC.tcl
+}
 
-# ----------------------------------------------------------------------------
-# Extraction
-# ----------------------------------------------------------------------------
-proc extract_and_read {name} {
+# The estimates set the source for nets that the repair changes, which
+# timing then takes from placement while the SPEF gives all others.
+proc time_mode {spef mode} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set ::clock_tree_built 1
+  read_sdc $::root/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  set_variation
+  set_dont_use $::dont_use
+}
+
+proc extract {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef -corner slow $::build/$name.spef
-  read_spef -corner fast $::build/$name.spef
+  write_spef $spef
 }
-
-proc report_stage {file} {
-  report_wns -digits 1 >> $file
-  report_tns -digits 1 >> $file
-  report_worst_slack -min -digits 1 >> $file
-  report_check_types -max_slew -max_capacitance -violators >> $file
-}
-
-extract_and_read eco_before
-set report $build/eco.rpt
-file delete $report
-report_stage $report
 
 # ----------------------------------------------------------------------------
-# Connections before the repair
+# Figures
+# ----------------------------------------------------------------------------
+# One line per corner and check: mode, stage, corner, check, WNS and TNS in ps.
+proc report_figures {mode stage} {
+  set file [open $::build/eco_${mode}_$stage.txt w]
+  foreach {corner kit} {slow SS fast FF} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set wns [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      puts $file [format "%-5s %-6s %-2s %-5s %8.1f %9.1f" $mode $stage $kit $check $wns $tns]
+    }
+  }
+  close $file
+  report_check_types -max_slew -max_capacitance -violators > $::build/eco_${mode}_${stage}_drv.txt
+}
+
+# ----------------------------------------------------------------------------
+# Changes
 # ----------------------------------------------------------------------------
 proc net_pins {net} {
   set pins {}
@@ -50,125 +64,336 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc snapshot {} {
+  set pins  [dict create]
+  set cells [dict create]
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins [$net getName] [net_pins $net] }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [list $pins $cells]
 }
 
-# ----------------------------------------------------------------------------
-# SRAM clock drivers
-# ----------------------------------------------------------------------------
-# Each SRAM clock pin loads its tree net with 25 fF. Two SRAMs on one net of
-# the tree slowed its buffer by 0.2 ns and broke hold into the SRAM collars,
-# so each SRAM gets its own clock buffer beside its pins, fed from the same net.
-set sram_buffer BUFx12f_ASAP7_75t_R
-set buffer_master [[ord::get_db] findMaster $sram_buffer]
-set driven {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set clock_terms {}
-  foreach term [$inst getITerms] {
-    if {[regexp {^(clk|wclk|rclk)$} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
-      lappend clock_terms $term
+# Nets whose pins changed or whose cells are new, moved or resized, and those cells
+proc changes {before} {
+  lassign $before pins cells
+  set block [ord::get_db_block]
+  set nets  [dict create]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    set now  [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    lappend moved $name
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] 1 }
     }
   }
-  if {[llength $clock_terms] == 0} { continue }
-  set tap [[lindex $clock_terms 0] getNet]
-
-  # An SRAM that already has a net of its own is left as it is.
-  set others 0
-  foreach term [$tap getITerms] {
-    if {[$term getInst] ne $inst && [$term isInputSignal]} { incr others }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} { dict set nets $name 1 }
   }
-  if {$others == 0} { continue }
+  return [list [dict keys $nets] $moved]
+}
 
-  set name   "[$inst getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net    [odb::dbNet_create $block "[$inst getName]_clock"]
-  $net setSigType CLOCK
-  foreach term $clock_terms {
-    $term disconnect
-    $term connect $net
+proc guide_boxes {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-
-  # Beside the first clock pin, on the side of the cells
-  set pin_box [[lindex [[[lindex $clock_terms 0] getMTerm] getMPins] 0] getBBox]
-  set origin  [$inst getOrigin]
-  set x [expr {[lindex $origin 0] - round(3.0 * $dbu)}]
-  set y [expr {[lindex $origin 1] + [$pin_box yMin]}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend driven [$inst getName]
+  return [lsort $boxes]
 }
-puts "SRAM clock buffers added: [llength $driven]"
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-remove_fillers
-global_route -start_incremental
-
-buffer_shift_clock_ports
-repair_design_with_test_pins
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use $dont_use
-detailed_placement
-
-# Each threshold flavour has its own implant, so each gets its own filler.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
+proc hold_share {} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set hold  0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set area  [expr {[$master getWidth] * [$master getHeight]}]
+    set total [expr {$total + $area}]
+    if {[string match HB* [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
   }
+  return [list $count [expr {100.0 * $hold / $total}]]
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Wires of changed nets
+# Steps
 # ----------------------------------------------------------------------------
-# The router keeps every wire it finds, so each net whose pins changed, or
-# whose cells moved or were resized, loses its wire and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+if {$step eq "all"} {
+  set threads [ord::thread_count]
+  set started [clock seconds]
+  foreach child {extract shift func after} {
+    puts "eco step $child"
+    set ::env(ECO_STEP) $child
+    exec openroad -exit -no_init -threads $threads -log $build/eco_$child.log $script >@ stdout 2>@ stderr
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  unset ::env(ECO_STEP)
+
+  # Report
+  proc lines {name} {
+    set file  [open $::build/$name]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    return $lines
   }
+  set report [open $build/eco.rpt w]
+  puts $report "Generated by flow/eco.tcl from $build/route.odb in [expr {([clock seconds] - $started + 30) / 60}] minutes.\n"
+  puts $report "Worst and total negative slack in ps on extracted parasitics, before and after the repair\n"
+  puts $report [format "%-18s %19s %19s" "" before after]
+  puts $report [format "%-5s %-6s %-5s %9s %9s %9s %9s" mode corner check WNS TNS WNS TNS]
+  foreach mode $modes {
+    foreach old [lines eco_${mode}_before.txt] new [lines eco_${mode}_after.txt] {
+      lassign $old mode stage corner check wns tns
+      puts $report [format "%-5s %-6s %-5s %9s %9s %9s %9s" $mode $corner $check $wns $tns [lindex $new 4] [lindex $new 5]]
+    }
+  }
+  puts $report ""
+  puts $report [join [lines eco_summary.txt] "\n"]
+  foreach mode $modes {
+    foreach stage {before after} {
+      set violators [join [lines eco_${mode}_${stage}_drv.txt] "\n"]
+      puts $report "\nSlew and capacitance violators, $mode, $stage"
+      puts $report [expr {$violators eq "" ? "none" : $violators}]
+    }
+  }
+  close $report
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# The routed database is extracted here and nowhere that routes later:
+# extraction orders every wire of the block and drops the router's patches
+# (135,053 on run dce2), and a router reading those wires back found 2.8
+# million violations in its first pass.
+if {$step eq "extract"} {
+  open_design $build/route.odb
+  extract $build/eco_before.spef
+  time_mode $build/eco_before.spef func
+  report_figures func before
 }
-puts "nets routed again: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+# Shift repair on the routed database
+if {$step eq "shift"} {
+  open_design $build/route.odb
+  time_mode $build/eco_before.spef shift
+  report_figures shift before
+  set before [snapshot]
 
-# ----------------------------------------------------------------------------
-# Route and checkpoint
-# ----------------------------------------------------------------------------
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $build/eco.odb
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $route_hold_margin
+  set_dont_use $dont_use
 
-extract_and_read eco_after
-report_stage $report
+  lassign [changes $before] nets cells
+  set file [open $build/eco_shift_changes.tcl w]
+  puts $file [list set shift_nets $nets]
+  puts $file [list set shift_cells $cells]
+  close $file
+  puts "shift nets changed: [llength $nets], cells: [llength $cells]"
+  write_db $build/eco_shift.odb
+}
+
+# Functional repair, placement and routing
+if {$step eq "func"} {
+  open_design $build/eco_shift.odb
+  time_mode $build/eco_before.spef func
+  source $build/eco_shift_changes.tcl
+
+  # The shift step's nets are no longer those the SPEF describes.
+  foreach name $shift_nets {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} { est::estimate_parasitic_net $net }
+  }
+
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+  set before [snapshot]
+
+  # ----------------------------------------------------------------------------
+  # SRAM clock drivers
+  # ----------------------------------------------------------------------------
+  # Each SRAM clock pin loads its tree net with 25 fF. Two SRAMs on one net of
+  # the tree slowed its buffer by 0.2 ns and broke hold into the SRAM collars,
+  # so each SRAM gets its own clock buffer beside its pins, fed from the same net.
+  set sram_buffer BUFx12f_ASAP7_75t_R
+  set buffer_master [[ord::get_db] findMaster $sram_buffer]
+  set driven {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set clock_terms {}
+    foreach term [$inst getITerms] {
+      if {[regexp {^(clk|wclk|rclk)$} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+        lappend clock_terms $term
+      }
+    }
+    if {[llength $clock_terms] == 0} { continue }
+    set tap [[lindex $clock_terms 0] getNet]
+
+    # An SRAM that already has a net of its own is left as it is.
+    set others 0
+    foreach term [$tap getITerms] {
+      if {[$term getInst] ne $inst && [$term isInputSignal]} { incr others }
+    }
+    if {$others == 0} { continue }
+
+    set name   "[$inst getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net    [odb::dbNet_create $block "[$inst getName]_clock"]
+    $net setSigType CLOCK
+    foreach term $clock_terms {
+      $term disconnect
+      $term connect $net
+    }
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+
+    # Beside the first clock pin, on the side of the cells
+    set pin_box [[lindex [[[lindex $clock_terms 0] getMTerm] getMPins] 0] getBBox]
+    set origin  [$inst getOrigin]
+    set x [expr {[lindex $origin 0] - round(3.0 * $dbu)}]
+    set y [expr {[lindex $origin 1] + [$pin_box yMin]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend driven [$inst getName]
+  }
+  puts "SRAM clock buffers added: [llength $driven]"
+
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
+  buffer_shift_clock_ports
+  repair_design_with_test_pins
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $route_hold_margin
+  set_dont_use $dont_use
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+
+  lassign [hold_share] hold_count hold_percent
+  if {$hold_percent >= 8.0} {
+    error [format "hold buffers take %.2f%% of the cell area, at or over 8%%" $hold_percent]
+  }
+
+  # ----------------------------------------------------------------------------
+  # Placement
+  # ----------------------------------------------------------------------------
+  # Left free, the legaliser shifted unchanged cells by 2,500 um in all on the
+  # database of run dce2, and each of their nets had to be routed again. Only
+  # new and resized cells may move, so the others are locked while it runs.
+  remove_fillers
+  lassign [changes $before] nets cells
+  set free [dict create]
+  foreach name [concat $cells $shift_cells] { dict set free $name 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Each threshold flavour has its own implant, so each gets its own filler.
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # ----------------------------------------------------------------------------
+  # Wires and guides of changed nets
+  # ----------------------------------------------------------------------------
+  # The router keeps every wire it finds, so each changed net loses its wire.
+  # The global router then routes only the nets without wires, against the
+  # demand of the wires that stay, and leaves all other guides as they were.
+  # Its incremental mode was no use here: it routed none of the nets that had
+  # lost their wires without a pin moving, and it stops the repair on
+  # estimated parasitics (EST-0104).
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set guides [$net getName] [guide_boxes $net] }
+  }
+  lassign [changes $before] nets cells
+  set touched [lsort -unique [concat $nets $shift_nets]]
+  set rerouted 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  puts "nets routed again: $rerouted"
+  global_route -congestion_iterations 30 -congestion_report_file $build/congestion_eco.rpt
+
+  set moved_guides 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $guides $name] && [dict get $guides $name] ne [guide_boxes $net]} { incr moved_guides }
+  }
+  puts "unchanged nets with new guides: $moved_guides"
+
+  # ----------------------------------------------------------------------------
+  # Route and checkpoint
+  # ----------------------------------------------------------------------------
+  # Each of the router's first three passes reviews the whole block, 20 to 40
+  # minutes at 4 threads however small the change. The first pass here routes
+  # the nets without wires and keeps the others (rip-up mode 3; mode 1 routed
+  # every net again and left 80,798 violations on dce2's database). The
+  # passes after it work only around the violations, with the stock costs.
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 0 0.95 3 1
+  for {set pass 1} {$pass < 64 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+    set cost [expr {8 << min(($pass - 1) / 7, 2)}]
+    drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $cost 32 0 0.95 0 0
+  }
+  set violations [drt::detailed_route_num_drvs]
+  drt::step_end
+  write_db $build/eco.odb
+
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
+  }
+  set file [open $build/eco_summary.txt w]
+  puts $file [format "%-36s %d" "nets routed again" $rerouted]
+  puts $file [format "%-36s %d" "cells new, moved or resized" [llength [lsort -unique [concat $cells $shift_cells]]]]
+  puts $file [format "%-36s %d" "router violations" $violations]
+  puts $file [format "%-36s %d" "nets left without wires" $open]
+  puts $file [format "%-36s %d" "unchanged nets with new guides" $moved_guides]
+  puts $file [format "%-36s %d, %.2f%% of cell area" "hold buffers and delay cells" $hold_count $hold_percent]
+  close $file
+  if {$violations > 0 || $open > 0} { error "eco routing left $violations violations and $open nets without wires" }
+
+  extract $build/eco_after.spef
+  read_spef -corner slow $build/eco_after.spef
+  read_spef -corner fast $build/eco_after.spef
+  report_figures func after
+}
+
+# Shift figures on the routed result
+if {$step eq "after"} {
+  open_design $build/eco.odb
+  time_mode $build/eco_after.spef shift
+  report_figures shift after
+}
