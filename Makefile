@@ -203,7 +203,8 @@ signoff: $(BUILD)/final.gds script-cases views views-cases
 
 # Expected failures of the project's own scripts: a chain listing one flop
 # short, a netlist whose core reset pin drives nothing, a copy with two in five
-# cells moved to SLVT, a copy with a delay cell at the root of group 3, and one
+# cells moved to SLVT, a copy with 9% of its area in delay cells, a copy with a
+# delay cell at the root of group 3, and one
 # bump pair in a corner for the shift IR drop.
 .PHONY: script-cases
 
@@ -222,6 +223,10 @@ script-cases: $(BUILD)/final.v $(BUILD)/final.odb
 	if CHECK_ODB=$(CASES)/shares.odb $(OPENROAD) -log $(CASES)/shares.log scripts/cell_shares.tcl; then \
 	  echo "cell_shares.tcl passed a copy with 40% SLVT cells"; exit 1; fi
 	grep -q "FAIL a cell share is over its limit" $(CASES)/shares.log
+	CHECK_ODB=$(BUILD)/final.odb BAD_ODB=$(CASES)/hold_share.odb $(OPENROAD) -log $(CASES)/hold_share_copy.log tests/cases/bad_hold_share.tcl
+	if CHECK_ODB=$(CASES)/hold_share.odb $(OPENROAD) -log $(CASES)/hold_share.log scripts/cell_shares.tcl; then \
+	  echo "cell_shares.tcl passed a copy with 9% of its area in delay cells"; exit 1; fi
+	grep -q "FAIL a cell share is over its limit" $(CASES)/hold_share.log
 	CHECK_ODB=$(BUILD)/final.odb BAD_ODB=$(CASES)/groups.odb $(OPENROAD) -log $(CASES)/groups_copy.log tests/cases/bad_groups.tcl
 	if BUILD=$(CASES) CHECK_ODB=$(CASES)/groups.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(CASES)/groups.log scripts/clock_groups.tcl; then \
 	  echo "clock_groups.tcl passed a copy with a delay cell at a group root"; exit 1; fi

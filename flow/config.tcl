@@ -164,8 +164,43 @@ proc repair_design_with_test_pins {} {
   set_case_analysis 0 $pins
 }
 
+# Hold repair names its cells hold*, and delay cells are HB*, so the SRAM
+# input delay cells count too. Taps, fillers and decaps are not logic cells.
+# Returns the count of hold cells, their area and the logic cell area in um2.
+proc hold_share {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  set hold  0.0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area  [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set total [expr {$total + $area}]
+    if {[string match HB* [$master getName]] || [string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  return [list $count $hold $total]
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set route_setup_margin 10.0
 set route_hold_margin  10.0
+
+# Each threshold flavour has its own implant, so each gets its own filler.
+proc place_fillers {} {
+  set fillers {}
+  foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}

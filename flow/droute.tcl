@@ -12,16 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 # Filler goes in after the last repair and before detailed routing, so the
 # router sees the final rows.
-# Each threshold flavour has its own implant, so each gets its own filler.
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+place_fillers
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -112,24 +112,6 @@ proc guide_boxes {net} {
   return [lsort $boxes]
 }
 
-proc hold_share {} {
-  set block [ord::get_db_block]
-  set total 0.0
-  set hold  0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    set area  [expr {[$master getWidth] * [$master getHeight]}]
-    set total [expr {$total + $area}]
-    if {[string match HB* [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
-      set hold [expr {$hold + $area}]
-      incr count
-    }
-  }
-  return [list $count [expr {100.0 * $hold / $total}]]
-}
-
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
@@ -284,7 +266,8 @@ if {$step eq "func"} {
   report_wns -digits 1
   report_worst_slack -min -digits 1
 
-  lassign [hold_share] hold_count hold_percent
+  lassign [hold_share] hold_count hold_area cell_area
+  set hold_percent [expr {100.0 * $hold_area / $cell_area}]
   if {$hold_percent >= 8.0} {
     error [format "hold buffers take %.2f%% of the cell area, at or over 8%%" $hold_percent]
   }
@@ -308,16 +291,7 @@ if {$step eq "func"} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # Each threshold flavour has its own implant, so each gets its own filler.
-  set fillers {}
-  foreach flavour {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
+  place_fillers
 
   # ----------------------------------------------------------------------------
   # Wires and guides of changed nets

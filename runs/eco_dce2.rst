@@ -21,7 +21,9 @@ them places, routes and writes ``eco.odb`` from the unextracted database. Unchan
 locked around the legalization. Only changed nets lose their wires, and the router's first pass
 reroutes only nets without wires (rip-up mode 3): mode 1 had rerouted every net and left 80,798
 violations. The stage fails if the hold buffers and delay cells reach 8% of cell area
-(``tests/cases/bad_hold_share.tcl`` makes a copy at 9.22%, which it rejects), or if any router
+(``tests/cases/bad_hold_share.tcl`` made a copy at 9.22%, which the stage rejected; the stage
+and ``scripts/cell_shares.tcl`` now share one count, and ``make script-cases`` runs the copy against
+the script), or if any router
 violation or net without wires remains.
 
 The run on dce2's ``route.odb`` (folder ``build/ecodev``, 4 threads, 81 minutes, 30.7 GB peak)

@@ -10,21 +10,16 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Count
 # ----------------------------------------------------------------------------
-# Taps, fillers and decaps are not logic cells. Hold repair names its cells
-# hold*, so the SRAM input delay cells count too.
+# Taps, fillers and decaps are not logic cells.
 set cells 0
 set slvt  0
-set area  0.0
-set hold  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  set size [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
-  set area [expr {$area + $size}]
-  if {[string match hold* [$inst getName]]} { set hold [expr {$hold + $size}] }
 }
+lassign [hold_share] hold_count hold area
 
 set slvt_share [expr {100.0 * $slvt / $cells}]
 set hold_share [expr {100.0 * $hold / $area}]
