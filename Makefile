@@ -123,9 +123,8 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb $(call sums,flow/droute.tcl)
 droute-locked:
 	$(call stage,route,droute.tcl)
 
-# The eco stage stays out of the chain to the GDS until its router run ends
-# clean: on run dce2 it left 7 violations at SRAM pins. It runs the router,
-# so it takes the detailed route's lock.
+# The eco stage repairs on extracted parasitics and runs the router, so it
+# takes the detailed route's lock.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
 	flock $(DR_LOCK) $(MAKE) --no-print-directory eco-locked
 
@@ -133,7 +132,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
 eco-locked:
 	$(call stage,eco,eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(call sums,flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sums,flow/finish.tcl)
 	$(call stage,finish,finish.tcl)
 
 $(BUILD)/final.v: $(BUILD)/final.odb

@@ -4,9 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-# The routed database is the detailed route's, or the eco stage's with FINISH_FROM=eco.
-set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
-read_db $build/$routed.odb
+read_db $build/eco.odb
 read_corners
 source $platform/setRC.tcl
 set clock_tree_built 1
