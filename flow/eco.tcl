@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] config.tcl]
 set script [file normalize [info script]]
 set step   [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 set modes  {func shift}
-if {$step ni {all extract shift func after}} { error "unknown eco step $step" }
+if {$step ni {all extract shift func unwire route after}} { error "unknown eco step $step" }
 
 proc open_design {odb} {
   read_db $odb
@@ -118,12 +118,37 @@ proc guide_boxes {net} {
 if {$step eq "all"} {
   set threads [ord::thread_count]
   set started [clock seconds]
-  foreach child {extract shift func after} {
+  proc run_step {child} {
     puts "eco step $child"
     set ::env(ECO_STEP) $child
-    exec openroad -exit -no_init -threads $threads -log $build/eco_$child.log $script >@ stdout 2>@ stderr
+    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] -log $::build/eco_$child.log \
+      $::script >@ stdout 2>@ stderr} message]
+    unset ::env(ECO_STEP)
+    return [list $failed $message]
   }
-  unset ::env(ECO_STEP)
+  foreach child {extract shift func} {
+    lassign [run_step $child] failed message
+    if {$failed} { error "eco step $child: $message" }
+  }
+
+  # The router can stop with DRT-1231 on a pin that has lost its access
+  # points, on a net that the repair did not touch (seen beside new cells).
+  # That net loses its wire too, and the step runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    lassign [run_step route] failed message
+    if {!$failed} break
+    set file [open $build/eco_route.log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
+    close $file
+    if {!$found || $attempt >= 6} { error "eco step route: $message" }
+    puts "route attempt $attempt stopped at pin $pin without access point"
+    set ::env(ECO_PIN) $pin
+    lassign [run_step unwire] failed message
+    unset ::env(ECO_PIN)
+    if {$failed} { error "eco step unwire: $message" }
+  }
+  lassign [run_step after] failed message
+  if {$failed} { error "eco step after: $message" }
 
   # Report
   proc lines {name} {
@@ -204,6 +229,70 @@ if {$step eq "func"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.15
   set before [snapshot]
+
+  # ----------------------------------------------------------------------------
+  # Group roots
+  # ----------------------------------------------------------------------------
+  # The tree stage balances the four group means on estimated clock wires, and
+  # the routed wires moved them apart again (7.6 ps at the tree stage, 37.2 ps
+  # extracted on run dce5). An early group gets clock buffers ahead of its
+  # mux's functional input, one at a time, while its mean at SS is more than
+  # half a buffer (about 15 ps) before the latest group's. The shift clocks
+  # enter the muxes on other inputs and keep their trees as they were.
+  source [file join [file dirname $script] scan_groups.tcl]
+
+  proc group_means {} {
+    set times [dict create 0 {} 1 {} 2 {} 3 {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set pin [get_pins [$inst getName]/CLK]
+      if {[get_property [lindex [get_property $pin clocks] 0] name] ne "clk"} continue
+      dict lappend times [clock_group $inst] [get_property $pin arrival_max_rise]
+    }
+    set means [dict create]
+    dict for {group values} $times {
+      if {[llength $values] == 0} { error "no clk registers in group $group" }
+      dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+  }
+
+  # Functional input of a group mux: the one input that clk reaches in func
+  proc mux_clock_input {group} {
+    set found {}
+    foreach term [[[ord::get_db_block] findInst u_clock_mux_$group.u_cell] getITerms] {
+      if {![$term isInputSignal]} continue
+      set arrival [get_property [get_pins u_clock_mux_$group.u_cell/[[$term getMTerm] getName]] arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "-INF"} { lappend found $term }
+    }
+    if {[llength $found] != 1} { error "group $group mux has [llength $found] inputs timed from clk" }
+    return [lindex $found 0]
+  }
+
+  set means  [group_means]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "group means before trim: %s" [lmap value [dict values $means] { format %.1f $value }]]
+  foreach group {0 1 2 3} {
+    for {set count 0} {$target - [dict get $means $group] > 15.0 && $count < 6} {incr count} {
+      set term [mux_clock_input $group]
+      set pin  [get_pins u_clock_mux_$group.u_cell/[[$term getMTerm] getName]]
+      lassign [[$term getInst] getLocation] x y
+      set name "clock_group_${group}_trim_$count"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name $name \
+        -location [list [expr {($x - ($count + 1) * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+      set buffer [get_cells $name*]
+      foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] { est::estimate_parasitic_net $net }
+      set means [group_means]
+      puts [format "group %d trim buffer %d: mean %.1f ps against %.1f ps" $group $count [dict get $means $group] $target]
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  puts [format "group means after trim: %s, spread %.1f ps" [lmap value [dict values $means] { format %.1f $value }] $spread]
+
+  # The port budgets count from the clk mean, which the trim moved.
+  read_sdc $::root/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  set_variation
 
   # ----------------------------------------------------------------------------
   # SRAM clock drivers
@@ -327,6 +416,46 @@ if {$step eq "func"} {
   }
   puts "unchanged nets with new guides: $moved_guides"
 
+  set file [open $build/eco_counts.tcl w]
+  puts $file [list set rerouted $rerouted]
+  puts $file [list set changed_cells [llength [lsort -unique [concat $cells $shift_cells]]]]
+  puts $file [list set moved_guides $moved_guides]
+  puts $file [list set hold_count $hold_count]
+  puts $file [list set hold_percent $hold_percent]
+  close $file
+  write_db $build/eco_placed.odb
+}
+
+# A net of a pin without access points loses its wire.
+if {$step eq "unwire"} {
+  read_db $build/eco_placed.odb
+  set block [ord::get_db_block]
+  # The router prints names as the database holds them, brackets escaped.
+  set separator [string last / $::env(ECO_PIN)]
+  set inst_name [string range $::env(ECO_PIN) 0 [expr {$separator - 1}]]
+  set term_name [string range $::env(ECO_PIN) [expr {$separator + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set net [[$inst findITerm $term_name] getNet]
+  if {$net eq "NULL"} { error "pin $::env(ECO_PIN) has no net" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set file [open $build/eco_counts.tcl a]
+  puts $file "incr rerouted"
+  close $file
+  puts "net [$net getName] of pin $::env(ECO_PIN) loses its wire"
+  write_db $build/eco_placed.odb
+}
+
+# Detailed route of the nets without wires
+if {$step eq "route"} {
+  open_design $build/eco_placed.odb
+  source $build/eco_counts.tcl
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+
   # ----------------------------------------------------------------------------
   # Route and checkpoint
   # ----------------------------------------------------------------------------
@@ -335,14 +464,41 @@ if {$step eq "func"} {
   # the nets without wires and keeps the others (rip-up mode 3; mode 1 routed
   # every net again and left 80,798 violations on dce2's database). The
   # passes after it work only around the violations, with the stock costs.
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -single_step_dr
-  drt::step_dr 7 0 3 8 0 0 0.95 3 1
-  for {set pass 1} {$pass < 64 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-    set cost [expr {8 << min(($pass - 1) / 7, 2)}]
-    drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $cost 32 0 0.95 0 0
+  proc route_open_nets {report} {
+    detailed_route -output_drc $report -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 0 0.95 3 1
+    for {set pass 1} {$pass < 64 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+      set cost [expr {8 << min(($pass - 1) / 7, 2)}]
+      drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $cost 32 0 0.95 0 0
+    }
+    set violations [drt::detailed_route_num_drvs]
+    drt::step_end
+    return $violations
   }
-  set violations [drt::detailed_route_num_drvs]
-  drt::step_end
+  set violations [route_open_nets $build/eco_drc.rpt]
+
+  # On run dce2's database the first round left 7 violations between new
+  # wires and SRAM pins, which more passes did not clear. Each net named in a
+  # violation loses its wire and is routed again, for up to two more rounds.
+  for {set round 2} {$violations > 0 && $round <= 3} {incr round} {
+    set report [expr {$round == 2 ? "$build/eco_drc.rpt" : "$build/eco_drc_[expr {$round - 1}].rpt"}]
+    set file [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    set count 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr count
+    }
+    if {$count == 0} { error "no net named in the $violations violations of $report" }
+    puts "round $round: $violations violations, $count nets routed again"
+    incr rerouted $count
+    global_route -congestion_iterations 30
+    set violations [route_open_nets $build/eco_drc_$round.rpt]
+  }
   write_db $build/eco.odb
 
   set open 0
@@ -351,7 +507,7 @@ if {$step eq "func"} {
   }
   set file [open $build/eco_summary.txt w]
   puts $file [format "%-36s %d" "nets routed again" $rerouted]
-  puts $file [format "%-36s %d" "cells new, moved or resized" [llength [lsort -unique [concat $cells $shift_cells]]]]
+  puts $file [format "%-36s %d" "cells new, moved or resized" $changed_cells]
   puts $file [format "%-36s %d" "router violations" $violations]
   puts $file [format "%-36s %d" "nets left without wires" $open]
   puts $file [format "%-36s %d" "unchanged nets with new guides" $moved_guides]
@@ -360,8 +516,7 @@ if {$step eq "func"} {
   if {$violations > 0 || $open > 0} { error "eco routing left $violations violations and $open nets without wires" }
 
   extract $build/eco_after.spef
-  read_spef -corner slow $build/eco_after.spef
-  read_spef -corner fast $build/eco_after.spef
+  time_mode $build/eco_after.spef func
   report_figures func after
 }
 
