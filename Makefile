@@ -198,7 +198,7 @@ signoff: $(BUILD)/final.gds script-cases views views-cases
 	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/sram_clock_lead.log scripts/sram_clock_lead.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SOURCES=$(BUILD)/power_sources.toml \
 	  REPORT=$(BUILD)/shift_ir.rpt $(OPENROAD) -log $(BUILD)/shift_ir.log scripts/shift_ir.tcl
-	signoff run signoff/dce.toml --record --out build/signoff/dce
+	signoff run signoff/dce.toml --record --out $(SIGNOFF_OUT)
 
 # Expected failures of the project's own scripts: a chain listing one flop
 # short, a netlist whose core reset pin drives nothing, a copy with two in five
@@ -234,6 +234,18 @@ script-cases: $(BUILD)/final.v $(BUILD)/final.odb
 	  REPORT=$(CASES)/shift_ir.rpt $(OPENROAD) -log $(CASES)/shift_ir.log scripts/shift_ir.tcl; then \
 	  echo "shift_ir.tcl passed a single bump pair in the south-west corner"; exit 1; fi
 	grep -q "VDD drop .* is at or over 3.0%" $(CASES)/shift_ir.rpt
+
+# Hand-off report excerpts of the whole sign-off run, committed in runs/.
+# The broken copy must be rejected first. RUN and COMMIT name the run.
+RUN    ?= dce
+COMMIT ?= $(shell git rev-parse --short HEAD)
+SIGNOFF_OUT := build/signoff/dce
+
+.PHONY: excerpts
+excerpts:
+	bash tests/cases/excerpts_bad.sh $(SIGNOFF_OUT) $(BUILD) $(BUILD)/excerpts_case
+	python3 scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --build $(BUILD) --run $(RUN) \
+	  --commit $(COMMIT) --out runs/reports_$(RUN).rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration
