@@ -417,7 +417,7 @@ if {$step eq "func"} {
   puts "unchanged nets with new guides: $moved_guides"
 
   set file [open $build/eco_counts.tcl w]
-  puts $file [list set rerouted $rerouted]
+  puts $file [list set changed_nets $rerouted]
   puts $file [list set changed_cells [llength [lsort -unique [concat $cells $shift_cells]]]]
   puts $file [list set moved_guides $moved_guides]
   puts $file [list set hold_count $hold_count]
@@ -441,9 +441,6 @@ if {$step eq "unwire"} {
   if {$net eq "NULL"} { error "pin $::env(ECO_PIN) has no net" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  set file [open $build/eco_counts.tcl a]
-  puts $file "incr rerouted"
-  close $file
   puts "net [$net getName] of pin $::env(ECO_PIN) loses its wire"
   write_db $build/eco_placed.odb
 }
@@ -459,46 +456,24 @@ if {$step eq "route"} {
   # ----------------------------------------------------------------------------
   # Route and checkpoint
   # ----------------------------------------------------------------------------
-  # Each of the router's first three passes reviews the whole block, 20 to 40
-  # minutes at 4 threads however small the change. The first pass here routes
-  # the nets without wires and keeps the others (rip-up mode 3; mode 1 routed
-  # every net again and left 80,798 violations on dce2's database). The
-  # passes after it work only around the violations, with the stock costs.
-  proc route_open_nets {report} {
-    detailed_route -output_drc $report -verbose 1 -single_step_dr
-    drt::step_dr 7 0 3 8 0 0 0.95 3 1
-    for {set pass 1} {$pass < 64 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-      set cost [expr {8 << min(($pass - 1) / 7, 2)}]
-      drt::step_dr 7 [expr {-(($pass - 1) % 7)}] 8 $cost 32 0 0.95 0 0
+  # Routing only the changed nets (first pass in rip-up mode 3, later passes
+  # around the violations) left violations between new wires and SRAM pins
+  # that no pass cleared: 7 on run dce2's database and 8 on run rel1's, where
+  # routing their 6 nets again twice ended with the same 8. Every wire is
+  # therefore removed and the block is routed again on its guides, as the
+  # route stage did, which keeps the unchanged nets' global routes.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
-    set violations [drt::detailed_route_num_drvs]
-    drt::step_end
-    return $violations
   }
-  set violations [route_open_nets $build/eco_drc.rpt]
-
-  # On run dce2's database the first round left 7 violations between new
-  # wires and SRAM pins, which more passes did not clear. Each net named in a
-  # violation loses its wire and is routed again, for up to two more rounds.
-  for {set round 2} {$violations > 0 && $round <= 3} {incr round} {
-    set report [expr {$round == 2 ? "$build/eco_drc.rpt" : "$build/eco_drc_[expr {$round - 1}].rpt"}]
-    set file [open $report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-    close $file
-    set count 0
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      incr count
-    }
-    if {$count == 0} { error "no net named in the $violations violations of $report" }
-    puts "round $round: $violations violations, $count nets routed again"
-    incr rerouted $count
-    global_route -congestion_iterations 30
-    set violations [route_open_nets $build/eco_drc_$round.rpt]
-  }
+  puts "wires removed: $rerouted"
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
   write_db $build/eco.odb
 
   set open 0
@@ -506,7 +481,8 @@ if {$step eq "route"} {
     if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
   }
   set file [open $build/eco_summary.txt w]
-  puts $file [format "%-36s %d" "nets routed again" $rerouted]
+  puts $file [format "%-36s %d" "nets changed by the repair" $changed_nets]
+  puts $file [format "%-36s %d" "nets routed again, every wire" $rerouted]
   puts $file [format "%-36s %d" "cells new, moved or resized" $changed_cells]
   puts $file [format "%-36s %d" "router violations" $violations]
   puts $file [format "%-36s %d" "nets left without wires" $open]
