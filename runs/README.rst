@@ -42,6 +42,14 @@ dce5        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
 dce5        route   not read  not read  not read  0        0 (DRT)   not read
 dce5        final   -11.7 ps  -0.06 ns  -21.4 ps  0        not run   not read
 dce5        signoff -11.7 ps  -0.065 ns -13.3 ps  0        0 (drc)   12,089 um2
+rel1        repair  -11.7 ps  -0.36 ns  not run   not run  not run   not read
+rel1        cts     -27.3 ps  -1.22 ns  -0.4 ps   not run  not run   not read
+rel1        hold    not run   not run   +0.2 ps   not run  not run   not read
+rel1        groute  -21.6 ps  -0.40 ns  -14.6 ps  0        not run   not read
+rel1        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
+rel1        route   not read  not read  not read  0        0 (DRT)   not read
+rel1        eco     -0.8 ps   -0.001 ns +7.9 ps   0        0 (DRT)   not read
+rel1        final   -0.8 ps   -0.001 ns +7.9 ps   0        not run   not read
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -68,4 +76,7 @@ registers balanced to the clock mean. Its repair and tree rows read worse than d
 estimate is now the pessimistic one; its global route before repair is ten times closer. Its final
 row is the flow's own report on the extracted parasitics over every path group, and its signoff row
 the whole sign-off run (``signoff_dce5.rst``), whose hold figure is at SS. The overflow of place_first
-is from a trial global route outside the flow.
+is from a trial global route outside the flow. Run rel1 is ``make signoff``
+from an empty build folder at 12 threads (commits 5274e9b to 53ad941, ``eco_rel1.rst``). Its rows
+up to the detailed route equal dce5's, and its eco row is the eco stage's report on extracted
+parasitics (hold at FF), with the group trees trimmed and every net routed again.
