@@ -13,6 +13,38 @@ set_propagated_clock [all_clocks]
 set_variation
 
 # ----------------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------------
+# The eco stage can leave a path a few ps short at SS. Its cells move to
+# SLVT, whose cells have the same outline and pins, so no wire changes and
+# the eco stage's extraction still holds. Hold is judged again afterwards.
+read_spef -corner slow $build/eco_after.spef
+read_spef -corner fast $build/eco_after.spef
+set swap_margin 2.0
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]
+  if {[llength $paths] == 0} break
+  set count [llength $swapped]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+      replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+      lappend swapped [get_full_name $cell]
+    }
+  }
+  if {[llength $swapped] == $count} break
+}
+puts "cells moved to SLVT: [llength $swapped]"
+report_wns -digits 1
+report_worst_slack -min -digits 1
+if {[worst_slack -min] < 0} { error "hold fails after the threshold voltage swaps" }
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # The database and DEF are written ahead of extraction, which drops the router's patches.
