@@ -49,7 +49,8 @@ rel1        groute  -21.6 ps  -0.40 ns  -14.6 ps  0        not run   not read
 rel1        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
 rel1        route   not read  not read  not read  0        0 (DRT)   not read
 rel1        eco     -0.8 ps   -0.001 ns +7.9 ps   0        0 (DRT)   not read
-rel1        final   -0.8 ps   -0.001 ns +7.9 ps   0        not run   not read
+rel1        final   0.0 ps    0.0 ns    +7.9 ps   0        not run   not read
+rel1        signoff +4.2 ps   0.0 ns    +7.8 ps   0        0 (drc)   12,136 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -79,4 +80,7 @@ the whole sign-off run (``signoff_dce5.rst``), whose hold figure is at SS. The o
 is from a trial global route outside the flow. Run rel1 is ``make signoff``
 from an empty build folder at 12 threads (commits 5274e9b to 53ad941, ``eco_rel1.rst``). Its rows
 up to the detailed route equal dce5's, and its eco row is the eco stage's report on extracted
-parasitics (hold at FF), with the group trees trimmed and every net routed again.
+parasitics (hold at FF), with the group trees trimmed and every net routed again. Its final row
+follows the SLVT swap of 9 cells in the finish stage (commit 20f37e7), and its signoff row is the
+whole sign-off run, SIGNOFF PASS, whose hold figure is shift at FF (``signoff_rel1.rst``,
+``reports_rel1.rst``).
