@@ -11,10 +11,9 @@ the north long edge, the host DMA and network transmit fabrics on the south long
 test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
 BIST.
 
-The block is not yet signed off. Figures marked run dce5 come from the routed run dce5 and its
-whole sign-off run, which ended with misses in setup (11.7 ps at SS), hold (13.3 ps at SS, 4.9 ps
-at FF) and the slew of two pins (323 ps against 320 ps). Figures marked run dce2 or irtest come
-from earlier runs and will be replaced by those of the final sign-off run.
+The block is signed off at level ``dce`` (run rel1, SIGNOFF PASS). Figures marked run rel1 come
+from that run and its whole sign-off run. Figures marked run dce2 or irtest come from earlier runs
+of the same floorplan and pins.
 
 2. Views
 ========
@@ -44,12 +43,12 @@ SDC             constraints of the block, each exception with its reason func, m
 The models carry the constraints' on-chip variation (5% on cells, 10% on the SRAMs) in their
 tables, so the chip must not derate ``dce`` again. Each model is checked against flat timing of the
 same database on one input and one output at every corner (``model_check.rpt``, tolerance 5 ps).
-On run dce5 every figure was within 2.5 ps except the latest arrival of ``cmd_ready[0]`` at SS,
-5.1 ps pessimistic. The SDC names leaf pins of the final netlist as clock references, so it serves
+On run rel1 every figure was within 2.4 ps except the latest arrival of ``cmd_ready[0]`` at SS,
+5.0 ps pessimistic, which is over the tolerance and open. The SDC names leaf pins of the final netlist as clock references, so it serves
 flat timing of the chip with the netlist, not timing with the models.
 
 The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
-files carry the same parasitics (112.1 pF of wire capacitance at every corner, run dce5).
+files carry the same parasitics (112.0 pF of wire capacitance at every corner, run rel1).
 
 ======== ======== ============ ========================================================
 Corner   Supply   Temperature  Libraries
@@ -125,31 +124,31 @@ Clock                           Period                       Waveform (ns)      
 =============================== ============================ ===================== ===========
 
 The mean clock arrival at the block's registers, measured from the clock pin, is given in the table
-below (run dce2, sign-off on extracted parasitics).
+below (run rel1, sign-off on extracted parasitics).
 
 ============== ======== ======== ========
 Clock          SS       TT       FF
 ============== ======== ======== ========
-``clk``        501 ps   351 ps   266 ps
-``pclk``       261 ps   178 ps   133 ps
-``scan_clk0``  498 ps   345 ps   260 ps
-``scan_clk1``  594 ps   411 ps   311 ps
-``scan_clk2``  660 ps   466 ps   362 ps
-``scan_clk3``  624 ps   431 ps   326 ps
+``clk``        483 ps   334 ps   250 ps
+``pclk``       236 ps   160 ps   118 ps
+``scan_clk0``  439 ps   309 ps   237 ps
+``scan_clk1``  491 ps   349 ps   270 ps
+``scan_clk2``  512 ps   363 ps   279 ps
+``scan_clk3``  520 ps   363 ps   275 ps
 ============== ======== ======== ========
 
 The chip must balance the registers that face the block (handler cores and fabric ports) to the
-block's mean register arrival, which is the ``clk`` pin plus about 500 ps at SS, and not to the pin.
-Balanced to the pin, the block's outputs would lose about 500 ps of setup and its inputs about
-500 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
-section 3 hold at every port. In run dce2 they lie up to 61.7 ps from it at SS (86 of 878 over),
-which is open. ``clk`` feeds four group trees through their clock muxes beside the pin. Their means
-are balanced to within 20 ps (526 to 545 ps at SS with the 5% late derate, 18.9 ps apart, run dce2).
+block's mean register arrival, which is the ``clk`` pin plus about 480 ps at SS, and not to the pin.
+Balanced to the pin, the block's outputs would lose about 480 ps of setup and its inputs about
+480 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
+section 3 hold at every port, and run rel1 meets it. ``clk`` feeds four group trees through their
+clock muxes beside the pin, and the eco stage trims the group roots after routing. Their means are
+within 20 ps (517.3 to 530.9 ps at SS with the 5% late derate, 13.6 ps apart, run rel1).
 
 The shift waveforms are given in the table below. The four shift clocks must reach the pins of every
 copy at 100 MHz with their offsets of 2.5 ns kept, because the package and grid are sized for one
-group's edge at a time and not for a full-chip shift edge. The group trees add 498 to 660 ps at SS
-(run dce2), so every edge still falls inside its own slot at the registers. Where copies share
+group's edge at a time and not for a full-chip shift edge. The group trees add 439 to 520 ps at SS
+(run rel1), so every edge still falls inside its own slot at the registers. Where copies share
 shift clocks, the chip staggers the copies so that its own shift IR limit holds.
 
 ======== ========== ========== =============
@@ -215,20 +214,18 @@ at 1.5 mW and each single-port SRAM at 2.5 mW. The SRAM figures are estimates.
 
 The measured figures are given in the table below. The supplies are ideal at the sources, ten
 points along each M9 strap of the pad's net under each pad, and the drop is taken against 0.63 V
-at SS. Run irtest read the routed database of run dce2 with these sources over the workload's
-sustained section at peak load. The shift figure was taken with the earlier sources, one point on
-each strap at the bump centre, and has not been measured on the present ones.
+at SS. Run rel1 was read over the workload's sustained section at peak load, and its shift figure
+with the same sources.
 
 =================== ========== ================ ============================================
 Figure              VDD        VSS              Note
 =================== ========== ================ ============================================
-functional IR drop  1.57%      1.76%, 11.1 mV   estimate, 44.7 mW, limit 2.4% (run irtest on
-                                                the dce2 layout)
-shift IR drop       0.72%      0.71%            limit 3%, group 3 with 2,059 of 4,117 scan
-                                                cells toggling, 10.1 mA (run dce2)
+functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel1)
+shift IR drop       0.55%      0.57%            limit 3%, group 3 with 2,059 of 4,117 scan
+                                                cells toggling, 10.4 mA (run rel1)
 =================== ========== ================ ============================================
 
-The block's 44.7 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
+The block's 44.9 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
 power figure and the functional IR drop are estimates.
 
 7. Scan

@@ -63,12 +63,12 @@ afterwards.
 4. Results
 ==========
 
-The figures of the latest whole sign-off run (run dce5, commit b396f08) are given in the table
-below. The bench, mutant and coverage figures are sign-off's, on the RTL, and the netlist runs pass
+The figures of the latest whole sign-off run (run rel1, commit 892019f, SIGNOFF PASS) are given in
+the table below. The bench, mutant and coverage figures are sign-off's, on the RTL, and the netlist runs pass
 on both netlists.
 
 =================================== ==========================================================
-Figure                              Run dce5
+Figure                              Run rel1
 =================================== ==========================================================
 Bench runs, RTL                     17 of 17 items pass
 Gate-level runs, both netlists      18 of 18 items pass, BIST signatures included
@@ -80,7 +80,7 @@ Tag wrap rate                       99.8%
 Sustained section                   3,484.5 to 5,484.5 ns of the workload run
 Mutants caught                      29 of 30 of all logic, 18 of 20 of the control logic
 Coverage                            99.3% of lines, 98.7% of branches
-Scan shift, final netlist           pass on 16 chains of 838 to 1,030 flops
+Scan shift, final netlist           pass on 16 chains
 Four-state reset, final netlist     pass, 20 control outputs known
 =================================== ==========================================================
 
