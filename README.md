@@ -23,6 +23,13 @@ last steps. Those steps (the project's scripts and the sign-off run with `--reco
 the same commands on the same build folder, and passed. The design is therefore signed off by
 `signoff`, and the hand-off is not yet complete.
 
+Release 1.0 is commit 892019f (tag `v1.0`). On run rel1's build folder,
+`signoff run signoff/dce.toml --release` gave `SIGNOFF PASS dce: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`, and its record check found every main figure within 2%
+of `runs/signoff.csv`. Its figures are those of the table below. The release stands with the model
+check open and with `make signoff` not yet run to its end in one go, as the section on the state of
+the work says.
+
 The RTL is frozen at commit ecd755d. Later RTL changes need a reason from a report, a review or a
 failing test.
 
@@ -94,7 +101,9 @@ The placement estimate was calibrated on run dce2's extraction and reads pessimi
 ## Hand-off views
 
 `make views` writes the views below into `build/<run>/views/` from the final database; none is
-committed, and `doc/integration.rst` describes their use.
+committed, and `doc/integration.rst` describes their use. On run rel1 every view was written, and
+`make views-cases` showed the read-back rejecting the raw abstract (18 of its checks failed); the
+model check report is the one listed as open above.
 
 | View | File | Corners or modes |
 |---|---|---|
