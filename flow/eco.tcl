@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] config.tcl]
 set script [file normalize [info script]]
 set step   [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 set modes  {func shift}
-if {$step ni {all extract shift func unwire route after}} { error "unknown eco step $step" }
+if {$step ni {all extract shift func route after}} { error "unknown eco step $step" }
 
 proc open_design {odb} {
   read_db $odb
@@ -118,37 +118,12 @@ proc guide_boxes {net} {
 if {$step eq "all"} {
   set threads [ord::thread_count]
   set started [clock seconds]
-  proc run_step {child} {
+  foreach child {extract shift func route after} {
     puts "eco step $child"
     set ::env(ECO_STEP) $child
-    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] -log $::build/eco_$child.log \
-      $::script >@ stdout 2>@ stderr} message]
-    unset ::env(ECO_STEP)
-    return [list $failed $message]
+    exec openroad -exit -no_init -threads $threads -log $build/eco_$child.log $script >@ stdout 2>@ stderr
   }
-  foreach child {extract shift func} {
-    lassign [run_step $child] failed message
-    if {$failed} { error "eco step $child: $message" }
-  }
-
-  # The router can stop with DRT-1231 on a pin that has lost its access
-  # points, on a net that the repair did not touch (seen beside new cells).
-  # That net loses its wire too, and the step runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    lassign [run_step route] failed message
-    if {!$failed} break
-    set file [open $build/eco_route.log]
-    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
-    close $file
-    if {!$found || $attempt >= 6} { error "eco step route: $message" }
-    puts "route attempt $attempt stopped at pin $pin without access point"
-    set ::env(ECO_PIN) $pin
-    lassign [run_step unwire] failed message
-    unset ::env(ECO_PIN)
-    if {$failed} { error "eco step unwire: $message" }
-  }
-  lassign [run_step after] failed message
-  if {$failed} { error "eco step after: $message" }
+  unset ::env(ECO_STEP)
 
   # Report
   proc lines {name} {
@@ -426,32 +401,12 @@ if {$step eq "func"} {
   write_db $build/eco_placed.odb
 }
 
-# A net of a pin without access points loses its wire.
-if {$step eq "unwire"} {
-  read_db $build/eco_placed.odb
-  set block [ord::get_db_block]
-  # The router prints names as the database holds them, brackets escaped.
-  set separator [string last / $::env(ECO_PIN)]
-  set inst_name [string range $::env(ECO_PIN) 0 [expr {$separator - 1}]]
-  set term_name [string range $::env(ECO_PIN) [expr {$separator + 1}] end]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "no instance $inst_name" }
-  set net [[$inst findITerm $term_name] getNet]
-  if {$net eq "NULL"} { error "pin $::env(ECO_PIN) has no net" }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "net [$net getName] of pin $::env(ECO_PIN) loses its wire"
-  write_db $build/eco_placed.odb
-}
-
-# Detailed route of the nets without wires
+# Detailed route of the whole block on its guides
 if {$step eq "route"} {
   open_design $build/eco_placed.odb
   source $build/eco_counts.tcl
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.15
 
   # ----------------------------------------------------------------------------
   # Route and checkpoint
@@ -459,9 +414,9 @@ if {$step eq "route"} {
   # Routing only the changed nets (first pass in rip-up mode 3, later passes
   # around the violations) left violations between new wires and SRAM pins
   # that no pass cleared: 7 on run dce2's database and 8 on run rel1's, where
-  # routing their 6 nets again twice ended with the same 8. Every wire is
-  # therefore removed and the block is routed again on its guides, as the
-  # route stage did, which keeps the unchanged nets' global routes.
+  # routing their 6 nets again ended with the same 8. It had also stopped on
+  # a pin without access points (DRT-1231). Every wire is therefore removed
+  # and the block is routed again on its guides, as the route stage did.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -35,7 +35,8 @@ repaired as below, and its router stopped on a scan enable pin that the repair h
 The route step ran again after that pin's net lost its wire, and passed pin access. Routing only
 the 910 changed nets then ended with 8 violations, each between a new wire and an SRAM pin or the
 supply straps beside it on M4 to M6, at the window word 0, lane 3, lane 5 and DMA bank 0 SRAMs.
-Routing those 6 nets again twice ended with the same 8, as the 7 on run dce2 had. The third start
+Routing those 6 nets again ended with the same 8, as the 7 on run dce2 had. A second such round
+was started, and its result was not kept. The third start
 (commit 53ad941) ran the stage with a route step that removes every wire and routes the block
 again on its guides, as the route stage does. It routed 76,943 nets with no violation in 38
 minutes, and the whole stage took 58 minutes at 12 threads and peaked under 30 GB. The trim and
@@ -64,3 +65,7 @@ and resized 11 cells. 450 cells are new, moved or resized, and the hold buffers 
 Not done: the 8 violations of the incremental route were not traced to their cause (new cells
 beside the SRAM pins, or the pin access of the changed nets), so every eco run now pays a full
 detailed route.
+
+After the run, the retry on DRT-1231 (the step that removes the wire of the pin's net) was taken
+out of the stage, because the route step now removes every wire, so the retry has nothing left to
+act on. The stage therefore differs from the one of commit 53ad941 that ran, and has not run since.

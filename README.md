@@ -89,7 +89,9 @@ Open: the model check above, and with it a `make signoff` that runs to its end i
 needed four starts of `make signoff` in one build folder while the eco and finish stages were
 changed, and its last steps were run by hand after `make views` stopped (`runs/eco_rel1.rst`,
 `runs/signoff_rel1.rst`). The eco stage routes every net again, because routing only the changed
-nets left 8 violations at SRAM pins that were not traced to their cause.
+nets left 8 violations at SRAM pins that were not traced to their cause. After run rel1 its retry
+on a pin without access points was taken out, since the full reroute leaves it nothing to act on;
+the stage has not run since that change.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
