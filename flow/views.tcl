@@ -28,11 +28,13 @@ set cut_resistance   {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8
 # Timing model
 # ----------------------------------------------------------------------------
 # write_timing_model ignores set_timing_derate, so the on-chip variation of the
-# constraints is carried by process scale factors in run-time library copies.
+# constraints is carried by process scale factors in run-time library copies
+# (cells) and by scaled wire resistance in run-time parasitics copies (nets).
 # The values follow the derates in constraints/common.tcl, and the model check
 # shows any drift between them.
 set cell_variation   0.05
 set macro_variation  0.10
+set net_variation    0.05
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the model and its check read the constraints with set_driving_cell off.

@@ -80,10 +80,47 @@ report_checks -to [get_ports $check_output] -path_delay min_max -format full_clo
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# The derates move into the scale factors: process 2 is the late side and 0 the early one.
+# The cell derates move into the scale factors: process 2 is the late side and
+# 0 the early one. The net derates move into the wires: the late parasitics
+# have every resistance scaled up by the net variation and the early ones down.
 unset_timing_derate
 set_pvt [get_cells *] -max -process 2.0 -voltage $nominal_voltage -temperature $nominal_temperature
 set_pvt [get_cells *] -min -process 0.0 -voltage $nominal_voltage -temperature $nominal_temperature
+
+proc scaled_spef {file factor copy} {
+  set script {/^\*RES/ { res = 1; print; next } /^\*(END|CAP|CONN|D_NET|R_NET)/ { res = 0 }
+    res && NF == 4 { $4 = sprintf("%.6g", $4 * factor); scaled++ } { print }
+    END { if (!scaled) exit 1 }}
+  if {[catch {exec awk -v factor=$factor $script $file > $copy}]} { error "$file: no resistance scaled" }
+  return $copy
+}
+set late_spef  [scaled_spef $spef [expr {1 + $net_variation}] $view_work/late_$corner.spef]
+set early_spef [scaled_spef $spef [expr {1 - $net_variation}] $view_work/early_$corner.spef]
+proc read_model_parasitics {} {
+  read_spef -max $::late_spef
+  read_spef -min $::early_spef
+}
+read_model_parasitics
+
+# write_timing_model gives every clock-to-output arc the latest arrival only.
+# The early view moves each arc's delay table so that, at the constraints'
+# load on the port, it gives the earliest arrival of the flat timing.
+set earliest {}
+set loads {}
+foreach port [get_ports -filter "direction == output" *] {
+  set name [get_full_name $port]
+  dict for {key time} [port_arrivals $name min] { dict set earliest $name {*}$key $time }
+  dict set loads $name [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+}
+
+# write_timing_model starts each output table from the arrival at the port,
+# timed with the port's load in place, and adds the driving cell's delay from
+# the load of the block's own net up to the table's load. Timed at the
+# constraints' 5 fF, the integrator's load was counted twice: cmd_ready[0]
+# came out 7.7 ps late at SS on the placed and clocked database. The arrivals
+# that the model starts from are therefore timed with no load on the ports.
+set_load 0 [all_outputs]
+read_model_parasitics
 
 set late_lib $views/dce_$corner.lib
 write_timing_model -library_name dce_$corner -cell_name dce $late_lib
@@ -99,16 +136,6 @@ set out [open $late_lib w]
 puts -nonewline $out $text
 close $out
 
-# write_timing_model gives every clock-to-output arc the latest arrival only.
-# The early view moves each arc's delay table so that, at the constraints'
-# load on the port, it gives the earliest arrival of the flat timing.
-set earliest {}
-set loads {}
-foreach port [get_ports -filter "direction == output" *] {
-  set name [get_full_name $port]
-  dict for {key time} [port_arrivals $name min] { dict set earliest $name {*}$key $time }
-  dict set loads $name [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-}
 
 proc interpolate {axis values x} {
   for {set i 1} {$i < [llength $axis] - 1 && $x > [lindex $axis $i]} {incr i} {}
@@ -154,4 +181,4 @@ close $out
 if {$shifted == 0} { error "the early view moved no clock-to-output table" }
 puts "early view: $shifted delay tables moved"
 
-file delete -force $copies
+file delete -force $copies $late_spef $early_spef

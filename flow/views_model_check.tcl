@@ -106,11 +106,13 @@ set text [list \
   "constraints and no derate. Times in ps from the clock edge at the clock port." \
   "" \
   "Tolerance: $model_tolerance ps on every figure, under the 8 ps hold uncertainty of the constraints. The" \
-  "scale factors in the model carry the cell derate but not the net derate, and write_timing_model" \
-  "rebuilds each output table from the driving cell's lumped-load table." \
+  "scale factors in the model carry the cell derate, and wire resistance scaled up (late) or down (early)" \
+  "by the net variation carries the net derate. The scaled wires also change the slews at each load," \
+  "which the net derate does not. Output arrivals are timed with no load on the ports before" \
+  "write_timing_model adds the driving cell's delay up to the integrator's load." \
   "" \
-  "The early view is fitted to the earliest arrival that the scale factors give at the constraints'" \
-  "load, so its row shows mostly the missing net derate." \
+  "The early view is fitted to the earliest arrival that the scale factors and the early wires give at" \
+  "the constraints' load." \
   "" \
   "Estimate: fakeregfile_128x64 and fakeram7_128x64 have a typical view only, which every corner uses" \
   "with a 10% derate, so SS and FF figures of paths through the SRAMs are estimates." \
