@@ -51,6 +51,15 @@ rel1        route   not read  not read  not read  0        0 (DRT)   not read
 rel1        eco     -0.8 ps   -0.001 ns +7.9 ps   0        0 (DRT)   not read
 rel1        final   0.0 ps    0.0 ns    +7.9 ps   0        not run   not read
 rel1        signoff +4.2 ps   0.0 ns    +7.8 ps   0        0 (drc)   12,136 um2
+rel2        repair  -11.7 ps  -0.36 ns  not run   not run  not run   not read
+rel2        cts     -27.3 ps  -1.22 ns  -0.4 ps   not run  not run   not read
+rel2        hold    not run   not run   +0.2 ps   not run  not run   not read
+rel2        groute  -21.6 ps  -0.40 ns  -14.6 ps  0        not run   not read
+rel2        grepair 0.0 ps    0.0 ns    +1.3 ps   0        not run   not read
+rel2        route   not read  not read  not read  0        0 (DRT)   not read
+rel2        eco     -0.8 ps   -0.001 ns +7.9 ps   0        0 (DRT)   not read
+rel2        final   0.0 ps    0.0 ns    +7.9 ps   0        not run   not read
+rel2        signoff +4.2 ps   0.0 ns    +7.8 ps   0        0 (drc)   12,136 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -82,5 +91,9 @@ from an empty build folder at 12 threads (commits 5274e9b to 53ad941, ``eco_rel1
 up to the detailed route equal dce5's, and its eco row is the eco stage's report on extracted
 parasitics (hold at FF), with the group trees trimmed and every net routed again. Its final row
 follows the SLVT swap of 9 cells in the finish stage (commit 20f37e7), and its signoff row is the
-whole sign-off run, SIGNOFF PASS, whose hold figure is shift at FF (``signoff_rel1.rst``,
-``reports_rel1.rst``).
+whole sign-off run, SIGNOFF PASS, whose hold figure is shift at FF (``signoff_rel1.rst``).
+Run rel2 is ``make signoff`` started once from an empty build folder at 12 threads and run to its
+end, on the files of commit 646f547 (release 1.1, ``signoff_rel2.rst``): every stage, the eco stage
+included, the hand-off views with the model check passing, the project's scripts and the whole
+sign-off run, SIGNOFF PASS. Its rows equal rel1's, and its report excerpts are in
+``reports_rel2.rst``.
