@@ -11,9 +11,9 @@ the north long edge, the host DMA and network transmit fabrics on the south long
 test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
 BIST.
 
-The block is signed off at level ``dce`` (run rel1, SIGNOFF PASS). Figures marked run rel1 come
-from that run and its whole sign-off run. Figures marked run dce2 or irtest come from earlier runs
-of the same floorplan and pins.
+The block is signed off at level ``dce`` (run rel2, release 1.1, SIGNOFF PASS). Figures marked run
+rel2 come from that run and its whole sign-off run. Figures marked run irtest come from an earlier
+run of the same floorplan and pins.
 
 2. Views
 ========
@@ -43,12 +43,15 @@ SDC             constraints of the block, each exception with its reason func, m
 The models carry the constraints' on-chip variation (5% on cells, 10% on the SRAMs) in their
 tables, so the chip must not derate ``dce`` again. Each model is checked against flat timing of the
 same database on one input and one output at every corner (``model_check.rpt``, tolerance 5 ps).
-On run rel1 every figure was within 2.4 ps except the latest arrival of ``cmd_ready[0]`` at SS,
-5.0 ps pessimistic, which is over the tolerance and open. The SDC names leaf pins of the final netlist as clock references, so it serves
-flat timing of the chip with the netlist, not timing with the models.
+On run rel2 every figure was within 1.3 ps, and every port figure was on the pessimistic side. The
+models carry the cell derate in process scale factors and the net derate in wire resistance scaled
+5% up (late) or down (early). Output arcs are made from arrivals timed with no load on the ports,
+since the chip's timing adds the load it puts on each port. The SDC names leaf pins of the final
+netlist as clock references, so it serves flat timing of the chip with the netlist, not timing with
+the models.
 
 The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
-files carry the same parasitics (112.0 pF of wire capacitance at every corner, run rel1).
+files carry the same parasitics (112.0 pF of wire capacitance at every corner, run rel2).
 
 ======== ======== ============ ========================================================
 Corner   Supply   Temperature  Libraries
@@ -67,7 +70,7 @@ models is an estimate. The SRAM views ask 50 ps of setup and hold on every input
 =======
 
 The pins are placed by edge as the table below shows. North and south pins are on M5 and west pins
-on M4. The spans are the pin centres along the edge in run dce2, measured from the lower left
+on M4. The spans are the pin centres along the edge in run rel2, measured from the lower left
 corner of the die.
 
 ======= ============================================================== ===== ====================
@@ -124,7 +127,7 @@ Clock                           Period                       Waveform (ns)      
 =============================== ============================ ===================== ===========
 
 The mean clock arrival at the block's registers, measured from the clock pin, is given in the table
-below (run rel1, sign-off on extracted parasitics).
+below (run rel2, sign-off on extracted parasitics).
 
 ============== ======== ======== ========
 Clock          SS       TT       FF
@@ -141,14 +144,14 @@ The chip must balance the registers that face the block (handler cores and fabri
 block's mean register arrival, which is the ``clk`` pin plus about 480 ps at SS, and not to the pin.
 Balanced to the pin, the block's outputs would lose about 480 ps of setup and its inputs about
 480 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
-section 3 hold at every port, and run rel1 meets it. ``clk`` feeds four group trees through their
+section 3 hold at every port, and run rel2 meets it. ``clk`` feeds four group trees through their
 clock muxes beside the pin, and the eco stage trims the group roots after routing. Their means are
-within 20 ps (517.3 to 530.9 ps at SS with the 5% late derate, 13.6 ps apart, run rel1).
+within 20 ps (517.3 to 530.9 ps at SS with the 5% late derate, 13.6 ps apart, run rel2).
 
 The shift waveforms are given in the table below. The four shift clocks must reach the pins of every
 copy at 100 MHz with their offsets of 2.5 ns kept, because the package and grid are sized for one
 group's edge at a time and not for a full-chip shift edge. The group trees add 439 to 520 ps at SS
-(run rel1), so every edge still falls inside its own slot at the registers. Where copies share
+(run rel2), so every edge still falls inside its own slot at the registers. Where copies share
 shift clocks, the chip staggers the copies so that its own shift IR limit holds.
 
 ======== ========== ========== =============
@@ -195,7 +198,7 @@ The grid is fed from a bump array on a 50 um grid centred on the die, in two row
 height plus and minus 25 um. VDD and VSS alternate in a checkerboard, with a 16 um pad each. M8 and
 M9 carry the grid from the bumps to the M7 mesh, and the supply pins are full-height M9 straps
 1.6 um wide at a 10 um pitch for each net. The IR sources are the M9 points under each pad. The
-pad centres are given in the table below in um from the lower left corner of the die (run dce2).
+pad centres are given in the table below in um from the lower left corner of the die (run rel2).
 
 ========= ========= ========= ========= ========= ========= =========
 Row       x 32.248  x 82.248  x 132.248 x 182.248 x 232.248 x 282.248
@@ -214,15 +217,15 @@ at 1.5 mW and each single-port SRAM at 2.5 mW. The SRAM figures are estimates.
 
 The measured figures are given in the table below. The supplies are ideal at the sources, ten
 points along each M9 strap of the pad's net under each pad, and the drop is taken against 0.63 V
-at SS. Run rel1 was read over the workload's sustained section at peak load, and its shift figure
+at SS. Run rel2 was read over the workload's sustained section at peak load, and its shift figure
 with the same sources.
 
 =================== ========== ================ ============================================
 Figure              VDD        VSS              Note
 =================== ========== ================ ============================================
-functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel1)
+functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel2)
 shift IR drop       0.55%      0.57%            limit 3%, group 3 with 2,059 of 4,117 scan
-                                                cells toggling, 10.4 mA (run rel1)
+                                                cells toggling, 10.4 mA (run rel2)
 =================== ========== ================ ============================================
 
 The block's 44.9 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
@@ -234,7 +237,7 @@ power figure and the functional IR drop are estimates.
 Every functional flop is a scan flop, and the flops form 16 chains in four groups. Chain ``c`` runs
 from ``scan_in[c]`` to ``scan_out[c]`` in group ``c/4`` and shifts on ``scan_clk[c/4]``. No chain
 leaves its group, and the four reset synchronizer flops are off the chains. In ``test_mode`` the
-pclk domain runs on ``scan_clk0``. The chains are given in the table below (run dce2).
+pclk domain runs on ``scan_clk0``. The chains are given in the table below (run rel2).
 
 ====== ========== ============== ============== =============
 Group  Chains     Clock          Length         Chained flops

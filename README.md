@@ -6,66 +6,69 @@ against a table of 128 windows, cuts them into burst descriptors for the host DM
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-![Unit map of the routed block, run rel1](runs/layout.png)
+![Unit map of the routed block, run rel2](runs/layout.png)
 
-The picture is the routed database of run rel1, with the standard cells coloured by unit
+The picture is the routed database of run rel2, with the standard cells coloured by unit
 (`make picture`). Commands enter the lanes under the eight queue SRAMs on the north edge, pass the
 arbiter and window stage in the middle band and the splitter between the window SRAM pair, and leave
 through the two egress units on the south edge. Completions return into the scoreboard pairs
 south-west and south-east and free the lanes' tracker entries.
 
-Run rel1 gives `SIGNOFF PASS` at level `dce`: 27 checks pass and 7 have nothing to judge (frozen,
-antenna, rebuilt, levels, faults, record, which wrote `runs/signoff.csv`, and lock, which found no
-locked copy beside the run's checkout; `signoff lock` passes in this checkout). `signoff/pending` holds no row for `dce`. One of the project's own checks is
-open: the timing model of `cmd_ready[0]` at SS is 5.0 ps pessimistic against flat timing, at the
-5.0 ps tolerance of `flow/views_model_check.tcl`, so `make signoff` stops in `make views` before its
-last steps. Those steps (the project's scripts and the sign-off run with `--record`) were run with
-the same commands on the same build folder, and passed. The design is therefore signed off by
-`signoff`, and the hand-off is not yet complete.
+Run rel2 is one `make signoff` from an empty build folder, run to its end: every stage to the GDS,
+the eco stage included, every hand-off view with its model check, the project's own scripts with
+their expected failures, and the whole sign-off run. It gives `SIGNOFF PASS` at level `dce`: 27
+checks pass and 7 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record, which
+wrote `runs/signoff.csv`, and lock, which found no locked copy beside the run's checkout; `signoff
+lock` passes in this checkout). `signoff/pending` is empty. The design is signed off by `signoff`,
+and every project check passes.
 
-Release 1.0 is commit 892019f (tag `v1.0`). On run rel1's build folder,
-`signoff run signoff/dce.toml --release` gave `SIGNOFF PASS dce: 28 passed; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults`, and its record check found every main figure within 2%
-of `runs/signoff.csv`. Its figures are those of the table below. The release stands with the model
-check open and with `make signoff` not yet run to its end in one go, as the section on the state of
-the work says.
+Release 1.1 is commit 646f547 (tag `v1.1`), the files that run rel2 ran on. The run's clone was
+made at 0d19cd7 and moved to 646f547 during the detailed route; 646f547 changes only the three
+view scripts, and no stage that reads them had started (`runs/signoff_rel2.rst`). At 646f547,
+`signoff/pending` still holds rel1's model check row, which rel2 cleared; the file is empty from
+the next commit on. On run rel2's build folder, `signoff run signoff/dce.toml --release` gave
+`SIGNOFF PASS dce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, and
+its record check passed 27 of 27 items against `runs/signoff.csv`. Its figures are those of the
+table below. Release 1.0 (commit 892019f, tag `v1.0`) has the same design and figures, but its
+`make signoff` was started four times and stopped at the model check, which failed on it by 5.0 ps
+(`runs/signoff_rel1.rst`).
 
 The RTL is frozen at commit ecd755d. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 ## Targets against measured results
 
-Run rel1 is `make signoff` at 12 threads from an empty build folder. Its stages up to the detailed
-route ran at commit 5274e9b, the eco stage at 53ad941 and the finish stage at 20f37e7, whose later
-commits change only those two stages (`runs/eco_rel1.rst`). The sign-off run read commit 892019f.
-Its figures are sign-off's unless a script is named; the report excerpts are in
-`runs/reports_rel1.rst` and the whole record in `runs/signoff_rel1.rst`.
+Run rel2 is `make signoff NUM_THREADS=12` started once from an empty build folder in a fresh clone,
+on the files of commit 646f547 (`runs/signoff_rel2.rst` says how the clone came to that commit
+during the detailed route). Its figures are sign-off's unless a script is named; the report
+excerpts are in `runs/reports_rel2.rst`. Every figure it wrote to `runs/signoff.csv` equals run
+rel1's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns at SS with 5% OCV | +4.2 ps WNS at SS in func and mbist, +1,440 ps in shift | rel1, 892019f, sign-off |
-| Core clock, hold | 0 at SS and FF, every mode | +7.8 ps worst (shift at FF), +7.9 ps func at FF, +16.2 ps func at SS | rel1, 892019f, sign-off |
-| Port registers | within 50 ps of the clock mean | every port register within the limit | rel1, 892019f, sign-off |
-| Clock pin slew | 60 ps at TT | 33.1 ps | rel1, 892019f, sign-off |
-| Signal slew and capacitance | Liberty's and the SDC's, 320 ps at SS | no violation | rel1, 892019f, sign-off |
-| Group trees | means within 20 ps | 517.3 to 530.9 ps, 13.6 ps apart, extracted | rel1, 892019f, `scripts/clock_groups.tcl` |
-| SRAM clock pins | about 40 ps ahead of their collar registers | 3.4 to 37.0 ps ahead, extracted | rel1, 892019f, `scripts/sram_clock_lead.tcl` |
-| Cells | at most 100,000; about 50,000 planned (an estimate) | 60,359 at synthesis, 76,328 placed | rel1, 892019f, sign-off |
+| Core clock, setup | 1.0 ns at SS with 5% OCV | +4.2 ps WNS at SS in func and mbist, +1,440 ps in shift | rel2, 646f547, sign-off |
+| Core clock, hold | 0 at SS and FF, every mode | +7.8 ps worst (shift at FF), +7.9 ps func at FF, +16.2 ps func at SS | rel2, 646f547, sign-off |
+| Port registers | within 50 ps of the clock mean | every port register within the limit | rel2, 646f547, sign-off |
+| Clock pin slew | 60 ps at TT | 33.1 ps | rel2, 646f547, sign-off |
+| Signal slew and capacitance | Liberty's and the SDC's, 320 ps at SS | no violation | rel2, 646f547, sign-off |
+| Group trees | means within 20 ps | 517.3 to 530.9 ps, 13.6 ps apart, extracted | rel2, 646f547, `scripts/clock_groups.tcl` |
+| SRAM clock pins | about 40 ps ahead of their collar registers | 3.4 to 37.0 ps ahead, extracted | rel2, 646f547, `scripts/sram_clock_lead.tcl` |
+| Cells | at most 100,000; about 50,000 planned (an estimate) | 60,359 at synthesis, 76,328 placed | rel2, 646f547, sign-off |
 | `TRACKER_ENTRIES` | 4 to 12 accepted, at least 6 for the rate | 6, the lowest setting that keeps the rate at 32 cycles of completion latency, and the nearest to the planned size | `runs/synth_count.rst`, 8fd43f8 |
-| Burst rate, workload run | at least 99.9% | 100.0% | rel1, 892019f, sign-off |
-| First-burst latency | at most 10 cycles | 8 cycles | rel1, 892019f, sign-off |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | rel1, 892019f, sign-off |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | rel1, 892019f, sign-off |
-| Global route | no overflow | 0 overflows; 0.0 ps WNS after its repair | rel1, 5274e9b |
-| Detailed route | no violation | 0 router violations in the route and eco stages, DRC clean beyond stock rules | rel1, 892019f, sign-off |
-| Functional IR drop | 2.4% at peak | VDD 1.57%, VSS 1.78% (11.2 mV) at 44.9 mW in the sustained window (estimate: SRAM power is the specification's) | rel1, 892019f, sign-off |
-| Shift IR drop | 3% | VDD 0.55%, VSS 0.57% | rel1, 892019f, `scripts/shift_ir.tcl` |
-| SLVT share of cells | at most 32% | 2.88% | rel1, 892019f, `scripts/cell_shares.tcl` |
-| Hold buffers | under 8% of cell area | 3.21% | rel1, 892019f, `scripts/cell_shares.tcl` |
-| Starting utilization | 54% within one point, frozen outline | 54.00%, die 314.496 x 82.080 um, 25,813.8 um2 | rel1, 5274e9b, `scripts/check_floorplan.tcl` |
-| Scan shift, 16 chains | every chain shifts | pass | rel1, 892019f, `scripts/scan_shift.py` |
-| Reset, four-state | no control output unknown | pass, 20 outputs | rel1, 892019f, `scripts/four_state.py` |
-| Timing models | within 5 ps of flat timing | 5.0 ps over the tolerance on one figure at SS (`cmd_ready[0]` latest arrival), the rest within 2.4 ps | rel1, 20f37e7, `flow/views_model_check.tcl` |
+| Burst rate, workload run | at least 99.9% | 100.0% | rel2, 646f547, sign-off |
+| First-burst latency | at most 10 cycles | 8 cycles | rel2, 646f547, sign-off |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | rel2, 646f547, sign-off |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | rel2, 646f547, sign-off |
+| Global route | no overflow | 0 overflows; 0.0 ps WNS after its repair | rel2, 646f547, route stages |
+| Detailed route | no violation | 0 router violations in the route and eco stages, DRC clean beyond stock rules | rel2, 646f547, sign-off |
+| Functional IR drop | 2.4% at peak | VDD 1.57%, VSS 1.78% (11.2 mV) at 44.9 mW in the sustained window (estimate: SRAM power is the specification's) | rel2, 646f547, sign-off |
+| Shift IR drop | 3% | VDD 0.55%, VSS 0.57% | rel2, 646f547, `scripts/shift_ir.tcl` |
+| SLVT share of cells | at most 32% | 2.88% | rel2, 646f547, `scripts/cell_shares.tcl` |
+| Hold buffers | under 8% of cell area | 3.21% | rel2, 646f547, `scripts/cell_shares.tcl` |
+| Starting utilization | 54% within one point, frozen outline | 54.00%, die 314.496 x 82.080 um, 25,813.8 um2 | rel2, 646f547, `scripts/check_floorplan.tcl` |
+| Scan shift, 16 chains | every chain shifts | pass | rel2, 646f547, `scripts/scan_shift.py` |
+| Reset, four-state | no control output unknown | pass, 20 outputs | rel2, 646f547, `scripts/four_state.py` |
+| Timing models | within 5 ps of flat timing | every figure within 1.3 ps at SS, FF and TT, every port figure on the pessimistic side | rel2, 646f547, `flow/views_model_check.tcl` |
 
 The cell count is an estimate in the plan: about 50,000 cells was the planned size, and the measured
 one at `TRACKER_ENTRIES` = 6 is 60,359 after synthesis. No legal setting comes nearer, and 6 is the
@@ -85,13 +88,10 @@ stage, the final views, the GDS and the hand-off views (`make views`). `make scr
 each of the project's own scripts failing on a bad input, and `make excerpts` writes the report
 excerpts after its broken copy is rejected. `make ci` passes.
 
-Open: the model check above, and with it a `make signoff` that runs to its end in one go. Run rel1
-needed four starts of `make signoff` in one build folder while the eco and finish stages were
-changed, and its last steps were run by hand after `make views` stopped (`runs/eco_rel1.rst`,
-`runs/signoff_rel1.rst`). The eco stage routes every net again, because routing only the changed
-nets left 8 violations at SRAM pins that were not traced to their cause. After run rel1 its retry
-on a pin without access points was taken out, since the full reroute leaves it nothing to act on;
-the stage has not run since that change.
+Open: nothing that a target or a check of the project needs. The eco stage routes every net again
+(30 min at 12 threads), because routing only the changed nets left 8 violations at SRAM pins on run
+rel1 that were not traced to their cause. The finish stage reads `eco_after.spef`, which the eco
+stage writes beside `eco.odb`, and the Makefile does not list it as an input of the finish stage.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
@@ -103,9 +103,12 @@ The placement estimate was calibrated on run dce2's extraction and reads pessimi
 ## Hand-off views
 
 `make views` writes the views below into `build/<run>/views/` from the final database; none is
-committed, and `doc/integration.rst` describes their use. On run rel1 every view was written, and
-`make views-cases` showed the read-back rejecting the raw abstract (18 of its checks failed); the
-model check report is the one listed as open above.
+committed, and `doc/integration.rst` describes their use. On run rel2 every view was written inside
+`make signoff`, `make views-cases` showed the read-back rejecting the raw abstract (18 of its checks
+failed), and the model check found every figure within 1.3 ps of flat timing. The models carry the
+cell derate in process scale factors and the net derate in wire resistance scaled by 5% up (late)
+or down (early), and output arrivals are timed with no port load before `write_timing_model`, which
+adds the integrator's load itself (`runs/signoff_rel2.rst`).
 
 | View | File | Corners or modes |
 |---|---|---|
