@@ -14,7 +14,9 @@ The clone was made at commit 0d19cd7. While the detailed route ran, it was fast-
 ``flow/*.tcl`` when it starts, the eco and finish stages do not source the view scripts, and the
 content sums of the view targets are taken when make reaches them. The stages therefore ran on the
 files of 646f547, and release 1.1 names that commit. At 646f547 ``signoff/pending`` still held
-rel1's model check row; the commit that records this run empties it.
+rel1's model check row; the commit that records this run empties it. After the run, all 48 content
+sums that make had recorded for the stages' inputs (``build/dce/sums``) were checked with
+``md5sum -c`` in a fresh clone of the recording commit, and every one matched.
 
 Stage times
 ===========
