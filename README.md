@@ -92,6 +92,8 @@ Open: nothing that a target or a check of the project needs. The eco stage route
 (30 min at 12 threads), because routing only the changed nets left 8 violations at SRAM pins on run
 rel1 that were not traced to their cause. The finish stage reads `eco_after.spef`, which the eco
 stage writes beside `eco.odb`, and the Makefile does not list it as an input of the finish stage.
+The finish stage's SLVT swap skips sequential cells by their master names (SDF, DFF, ICG, DLL), not
+by Liberty's sequential flag.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
