@@ -12,8 +12,7 @@ test on the west edge. Copies share no signal, and each has its own APB window, 
 BIST.
 
 The block is signed off at level ``dce`` (run rel2, release 1.1, SIGNOFF PASS). Figures marked run
-rel2 come from that run and its whole sign-off run. Figures marked run irtest come from an earlier
-run of the same floorplan and pins.
+rel2 come from that run and its whole sign-off run.
 
 2. Views
 ========

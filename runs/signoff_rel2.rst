@@ -11,26 +11,32 @@ sign-off run, all in one start.
 The clone was made at commit 0d19cd7. While the detailed route ran, it was fast-forwarded to commit
 646f547, which changes only ``flow/views.tcl``, ``flow/views_lib.tcl`` and
 ``flow/views_model_check.tcl``. No stage that reads them had started: each stage copies
-``flow/*.tcl`` when it starts, the eco and finish stages do not source the view scripts, and the
-content sums of the view targets are taken when make reaches them. The stages therefore ran on the
-files of 646f547, and release 1.1 names that commit. At 646f547 ``signoff/pending`` still held
+``flow/*.tcl`` when it starts, and no stage before the views sources the view scripts. Every stage
+therefore ran on files equal to 646f547's, and release 1.1 names that commit. At 646f547 ``signoff/pending`` still held
 rel1's model check row; the commit that records this run empties it. After the run, all 48 content
 sums that make had recorded for the stages' inputs (``build/dce/sums``) were checked with
-``md5sum -c`` in a fresh clone of the recording commit, and every one matched.
+``md5sum -c`` in a fresh clone of the recording commit, and every one matched, the view scripts'
+sums included.
 
 Stage times
 ===========
 
-========== ========== ========== ========== ==================================================
-Stage      Time       Stage      Time       Note
-========== ========== ========== ========== ==================================================
-synth      42 s       cts        677 s      
-floorplan  13 s       hold       75 s       
-pdn        44 s       groute     648 s      0 overflow, 0.0 ps after its repair
-place      39 s       route      2,146 s    0 violations, 27.8 GB peak
-repair     236 s      eco        2,765 s    full reroute on the guides 30 min, 0 violations
-finish     197 s      views      about 20 min SS, FF and TT libraries 190 to 199 s each
-========== ========== ========== ========== ==================================================
+========== ========== =============================================================
+Stage      Time       Note
+========== ========== =============================================================
+synth      42 s
+floorplan  13 s
+pdn        44 s
+place      39 s
+repair     236 s
+cts        677 s
+hold       75 s
+groute     648 s      0 overflow, 0.0 ps after its repair
+route      2,146 s    0 violations, 27.8 GB peak
+eco        2,765 s    full reroute on the guides 30 min, 0 violations
+finish     197 s
+views      1,214 s    sum of the view stages and the abstract case; libraries 190 to 199 s each
+========== ========== =============================================================
 
 The whole sign-off run took 1,578 s.
 
@@ -63,7 +69,7 @@ for line apart from the run's name and commit, so rel1's copy was removed. The e
 same group trim (means 483.9, 521.2, 500.8 and 519.8 ps, then 517.0, 519.5, 530.2 and 515.7 ps on
 the estimate), the same repair (910 nets, 450 cells, hold buffers 3.21%) and the same report (func
 SS setup -11.7 to -0.8 ps, func FF hold -4.9 to +7.9 ps, shift FF hold -4.9 to +9.1 ps). Its route
-step, without the retry taken out in 0d19cd7, routed every net again in 30 min with no violation.
+step, which has had no retry since 0d19cd7, routed every net again in 30 min with no violation.
 The finish stage moved the same 9 cells to SLVT.
 
 ================================= ========================= =========================

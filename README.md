@@ -20,7 +20,7 @@ their expected failures, and the whole sign-off run. It gives `SIGNOFF PASS` at 
 checks pass and 7 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record, which
 wrote `runs/signoff.csv`, and lock, which found no locked copy beside the run's checkout; `signoff
 lock` passes in this checkout). `signoff/pending` is empty. The design is signed off by `signoff`,
-and every project check passes.
+and every project script that `make signoff` runs passed.
 
 Release 1.1 is commit 646f547 (tag `v1.1`), the files that run rel2 ran on. The run's clone was
 made at 0d19cd7 and moved to 646f547 during the detailed route; 646f547 changes only the three
