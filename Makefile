@@ -18,7 +18,7 @@ OPENROAD    := openroad -exit -no_init -threads $(NUM_THREADS)
 MODES       := func mbist shift
 MODE_CHECKS  = $(foreach mode,$(MODES),$(BUILD)/check_setup_$(mode).rpt)
 
-.PHONY: kit synth floorplan pdn scan place stitch repair cts hold groute route eco finish gds picture modes check check-cases clean
+.PHONY: kit synth floorplan pdn scan place stitch repair spares cts hold groute route eco finish gds picture modes check check-cases clean
 
 # A stage that fails leaves no output behind for the next run to trust.
 .DELETE_ON_ERROR:
@@ -76,6 +76,7 @@ scan: $(BUILD)/scan.odb
 place: $(BUILD)/place.odb $(BUILD)/check_floorplan.done
 stitch: $(BUILD)/stitch.odb
 repair: $(BUILD)/repair.odb $(BUILD)/check_repair.done
+spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb
 hold: $(BUILD)/hold.odb
 groute: $(BUILD)/global_route.odb
@@ -106,7 +107,10 @@ $(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sums,flow/scan_stitch.tcl)
 $(BUILD)/repair.odb: $(BUILD)/stitch.odb $(BUILD)/check_floorplan.done $(MODE_CHECKS) $(call sums,flow/place_repair.tcl)
 	$(call stage,repair,place_repair.tcl)
 
-$(BUILD)/cts.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(KIT)/.typical $(call sums,flow/cts.tcl)
+$(BUILD)/spares.odb: $(BUILD)/repair.odb $(BUILD)/check_repair.done $(call sums,flow/spares.tcl flow/config.tcl)
+	$(call stage,spares,spares.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/spares.odb $(KIT)/.typical $(call sums,flow/cts.tcl)
 	$(call stage,cts,cts.tcl)
 
 $(BUILD)/hold.odb: $(BUILD)/cts.odb $(call sums,flow/hold_shift.tcl)
@@ -132,10 +136,12 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(call sums,flow/eco.tcl)
 eco-locked:
 	$(call stage,eco,eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sums,flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/eco_after.spef $(call sums,flow/finish.tcl)
 	$(call stage,finish,finish.tcl)
 
 $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/eco_after.spef: $(BUILD)/eco.odb
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sums,scripts/stream_gds.py)
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
@@ -194,6 +200,7 @@ signoff: $(BUILD)/final.gds script-cases views views-cases
 	python3 scripts/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_sim
 	python3 scripts/four_state.py $(BUILD)/final.v $(BUILD)/reset_sim
 	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) -log $(BUILD)/cell_shares.log scripts/cell_shares.tcl
+	CHECK_ODB=$(BUILD)/final.odb PLACED=$(BUILD)/spares_placed.txt $(OPENROAD) -log $(BUILD)/check_spares.log scripts/check_spares.tcl
 	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/clock_groups.log scripts/clock_groups.tcl
 	CHECK_ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) -log $(BUILD)/sram_clock_lead.log scripts/sram_clock_lead.tcl
 	CHECK_ODB=$(BUILD)/final.odb CHAINS=$(BUILD)/scan_chains.txt SOURCES=$(BUILD)/power_sources.toml \
@@ -203,8 +210,9 @@ signoff: $(BUILD)/final.gds script-cases views views-cases
 # Expected failures of the project's own scripts: a chain listing one flop
 # short, a netlist whose core reset pin drives nothing, a copy with two in five
 # cells moved to SLVT, a copy with 9% of its area in delay cells, a copy with a
-# delay cell at the root of group 3, and one
-# bump pair in a corner for the shift IR drop.
+# delay cell at the root of group 3, one bump pair in a corner for the shift
+# IR drop, and copies without the egress NTX spares, with a group short of a
+# cell, with a spare moved and with a spare in use.
 .PHONY: script-cases
 
 CASES := $(BUILD)/script_cases
@@ -234,6 +242,17 @@ script-cases: $(BUILD)/final.v $(BUILD)/final.odb
 	  REPORT=$(CASES)/shift_ir.rpt $(OPENROAD) -log $(CASES)/shift_ir.log scripts/shift_ir.tcl; then \
 	  echo "shift_ir.tcl passed a single bump pair in the south-west corner"; exit 1; fi
 	grep -q "VDD drop .* is at or over 3.0%" $(CASES)/shift_ir.rpt
+	for case in region incomplete moved used; do \
+	  CASE=$$case CHECK_ODB=$(BUILD)/final.odb BAD_ODB=$(CASES)/spares_$$case.odb \
+	    $(OPENROAD) -log $(CASES)/spares_$${case}_copy.log tests/cases/bad_spares.tcl || exit 1; \
+	  if CHECK_ODB=$(CASES)/spares_$$case.odb PLACED=$(BUILD)/spares_placed.txt \
+	    $(OPENROAD) -log $(CASES)/spares_$$case.log scripts/check_spares.tcl; then \
+	    echo "check_spares.tcl passed the copy of case $$case"; exit 1; fi; \
+	done
+	grep -q "FAIL region egress_ntx has no complete group" $(CASES)/spares_region.log
+	grep -q "FAIL incomplete group" $(CASES)/spares_incomplete.log
+	grep -q "FAIL spare moved" $(CASES)/spares_moved.log
+	grep -q "FAIL spare used" $(CASES)/spares_used.log
 
 # Hand-off report excerpts of the whole sign-off run, committed in runs/.
 # The broken copy must be rejected first. RUN and COMMIT name the run.

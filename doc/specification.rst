@@ -170,6 +170,62 @@ the lowest mesh layer, and M8 and M9 carry the grid from a bump array at 50 um p
 in rows at half the die height plus and minus 25 um, with VDD and VSS alternating and a 16 um pad
 each.
 
+Spare cells
+-----------
+
+Four copies of the block go on the chip, so a logic fix found after the masks are made must go
+into the metal and via layers alone. The block therefore carries groups of spare cells, placed
+after placement repair and ahead of the clock tree. Each group holds the cells in the table below,
+in RVT for low leakage, and about 1.4 um2 of area.
+
+=========== ========================= ===== ======================================================
+Kind        Cell                      Count Use
+=========== ========================= ===== ======================================================
+inverter    ``INVx2_ASAP7_75t_R``     2     inversion, polarity of a new term
+NAND2       ``NAND2x1_ASAP7_75t_R``   2     gating, AND and OR terms with an inverter
+NOR2        ``NOR2x1_ASAP7_75t_R``    2     gating, OR and AND terms with an inverter
+buffer      ``BUFx4_ASAP7_75t_R``     1     a long fix wire, a delay
+AOI22       ``AOI22x1_ASAP7_75t_R``   1     a two-way select or a qualified term
+OAI22       ``OAI22x1_ASAP7_75t_R``   1     its dual
+XOR2        ``XOR2x1_ASAP7_75t_R``    1     a conditional inversion, a compare bit
+scan flop   ``SDFHx1_ASAP7_75t_R``    1     a new state bit
+tie low     ``TIELOx1_ASAP7_75t_R``   1     holds every input of the group
+=========== ========================= ===== ======================================================
+
+The groups stand on a lattice of 29 columns and 7 rows over the core, 10.7 um by 11.5 um, whose
+middle row lies on the middle band. A lattice point on an SRAM or its keep-out gets no group, which
+leaves 153 groups of 12 cells, 1,836 cells and 220.8 um2 in all. Each cell of a group is placed on
+the nearest free site within 8 um of its lattice point, with a free site on each side of it. The
+groups are named ``spare_<region>_<n>_<kind>`` after the region of their lattice point, given in the
+table below.
+
+====================== =========================================================== ======
+Region                 Lattice points                                              Groups
+====================== =========================================================== ======
+``lane0`` to ``lane7`` north of the middle band, in the lane's eighth of the width 57
+``middle``             between the lane SRAMs and the scoreboard banks             29
+``scoreboard_dma``     south, west of the DMA banks                                18
+``egress_dma``         south, between the DMA banks and window word 0              12
+``splitter``           south, between the outer edges of the two window words      7
+``egress_ntx``         south, between window word 1 and the NTX banks              12
+``scoreboard_ntx``     south, east of the NTX banks                                18
+====================== =========================================================== ======
+
+Every input of a group, the flop's clock, data, scan input and scan enable included, is held low by
+the group's tie cell, and every output is open. The cells are fixed and dont_touch, and so is the
+tie net, so that no repair, hold fix, threshold swap or later placement moves, resizes or uses
+them. Spares join no scan chain and no clock tree. A spare flop on the tree would draw clock power
+in every copy and add a sink to the balanced group trees, and a dont_touch sink stops the tree
+builder. Its clock pin is therefore tied low with the rest of its inputs.
+
+A metal-only fix takes its cells from the complete group nearest to the logic it changes, and from
+the next nearest when one group is not enough. It cuts the pins it needs from the tie net, wires
+them and the outputs in the metal and via layers, and leaves the rest of the group tied. A spare flop
+that is used gets its clock from the nearest leaf net of the tree of its register's clock group,
+and its scan input and enable stay tied, so the new bit is not scanned. No standard cell may lie
+more than 30 um (Manhattan) from the centre of a complete group, which keeps every fix wire short.
+The distance is measured on the final database by a project script.
+
 8. Power
 ========
 

@@ -165,7 +165,7 @@ proc repair_design_with_test_pins {} {
 }
 
 # Hold repair names its cells hold*, and delay cells are HB*, so the SRAM
-# input delay cells count too. Taps, fillers and decaps are not logic cells.
+# input delay cells count too. Taps, fillers, decaps and spares are not logic cells.
 # Returns the count of hold cells, their area and the logic cell area in um2.
 proc hold_share {} {
   set block [ord::get_db_block]
@@ -175,7 +175,7 @@ proc hold_share {} {
   set total 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [is_spare $inst]} continue
     set area  [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set total [expr {$total + $area}]
     if {[string match HB* [$master getName]] || [string match hold* [$inst getName]]} {
@@ -184,6 +184,38 @@ proc hold_share {} {
     }
   }
   return [list $count $hold $total]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group on each point of a lattice of 29 columns and 7 rows, the middle
+# row on the middle band, in RVT for low leakage. Points on an SRAM get no
+# group. Every input of a group is held by its own tie cell.
+set spare_kinds {
+  flop  SDFHx1_ASAP7_75t_R
+  xor   XOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  nand0 NAND2x1_ASAP7_75t_R
+  nand1 NAND2x1_ASAP7_75t_R
+  nor0  NOR2x1_ASAP7_75t_R
+  nor1  NOR2x1_ASAP7_75t_R
+  buf   BUFx4_ASAP7_75t_R
+  inv0  INVx2_ASAP7_75t_R
+  inv1  INVx2_ASAP7_75t_R
+  tie   TIELOx1_ASAP7_75t_R
+}
+set spare_columns   29
+set spare_rows      7
+set spare_row_pitch 11.52
+set spare_reach     8.0
+
+# A free site on each side of a spare keeps its pins and its neighbours' reachable.
+set spare_gap       1
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
 }
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build/repair.odb
+read_db $build/spares.odb
 
 # The clock pin slew limit is judged at typical, so that corner is timed too.
 define_corners slow fast typical
@@ -527,8 +527,9 @@ report_design_area >> $build/cts.rpt
 # Clock pin slew at typical
 set slews {}
 foreach pin [all_registers -clock_pins] {
-  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
+  set inst   [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [is_spare $inst]} { continue }
   with_output_to_variable text [list report_slews -corner typical -digits 2 $pin]
   if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} { error "no slew at [get_full_name $pin]: $text" }
   lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]

@@ -219,7 +219,7 @@ if {$step eq "func"} {
   proc group_means {} {
     set times [dict create 0 {} 1 {} 2 {} 3 {}]
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
       set pin [get_pins [$inst getName]/CLK]
       if {[get_property [lindex [get_property $pin clocks] 0] name] ne "clk"} continue
       dict lappend times [clock_group $inst] [get_property $pin arrival_max_rise]

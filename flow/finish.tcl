@@ -22,6 +22,16 @@ read_spef -corner slow $build/eco_after.spef
 read_spef -corner fast $build/eco_after.spef
 set swap_margin 2.0
 set swapped {}
+
+# Flops, latches and clock gates keep their flavour. They are known by the
+# setup checks of their Liberty cells.
+proc is_sequential {lib_cell} {
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    if {[$arc_set role] eq "setup"} { return 1 }
+  }
+  return 0
+}
+
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]
   if {[llength $paths] == 0} break
@@ -31,7 +41,7 @@ for {set round 0} {$round < 10} {incr round} {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue
       set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      if {[is_sequential [get_lib_cells -of_objects $cell]] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
       if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
       replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
       lappend swapped [get_full_name $cell]

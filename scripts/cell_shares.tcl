@@ -10,12 +10,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Count
 # ----------------------------------------------------------------------------
-# Taps, fillers and decaps are not logic cells.
+# Taps, fillers, decaps and spares are not logic cells.
 set cells 0
 set slvt  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [is_spare $inst]} continue
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
 }

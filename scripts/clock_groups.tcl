@@ -26,7 +26,7 @@ source [file join [file dirname [info script]] .. flow scan_groups.tcl]
 set block [ord::get_db_block]
 set delays [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set group [clock_group $inst]
   set pin   [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name == CLK"]
   set clock [get_property [lindex [get_property $pin clocks] 0] name]
