@@ -17,11 +17,12 @@ set_variation
 # ----------------------------------------------------------------------------
 # The eco stage can leave a path a few ps short at SS. Its cells move to
 # SLVT, whose cells have the same outline and pins, so no wire changes and
-# the eco stage's extraction still holds. Hold is judged again afterwards.
+# the eco stage's extraction still holds. A round of swaps that breaks hold
+# is undone, last round first.
 read_spef -corner slow $build/eco_after.spef
 read_spef -corner fast $build/eco_after.spef
-set swap_margin 2.0
-set swapped {}
+set swap_margin 5.0
+set rounds {}
 
 # Flops, latches and clock gates keep their flavour. They are known by the
 # setup checks of their Liberty cells.
@@ -34,8 +35,7 @@ proc is_sequential {lib_cell} {
 
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]
-  if {[llength $paths] == 0} break
-  set count [llength $swapped]
+  set swaps {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
@@ -44,12 +44,21 @@ for {set round 0} {$round < 10} {incr round} {
       if {[is_sequential [get_lib_cells -of_objects $cell]] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
       if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
       replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
-      lappend swapped [get_full_name $cell]
+      lappend swaps [list [get_full_name $cell] $master]
     }
   }
-  if {[llength $swapped] == $count} break
+  if {[llength $swaps] == 0} break
+  lappend rounds $swaps
 }
-puts "cells moved to SLVT: [llength $swapped]"
+while {[worst_slack -min] < 0 && [llength $rounds] > 0} {
+  foreach swap [lreverse [lindex $rounds end]] {
+    lassign $swap name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  set rounds [lrange $rounds 0 end-1]
+  puts "round [llength $rounds] of swaps undone for hold"
+}
+puts "cells moved to SLVT: [llength [concat {*}$rounds]] in [llength $rounds] rounds"
 report_wns -digits 1
 report_worst_slack -min -digits 1
 if {[worst_slack -min] < 0} { error "hold fails after the threshold voltage swaps" }
