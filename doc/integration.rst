@@ -41,9 +41,15 @@ SDC             constraints of the block, each exception with its reason func, m
 
 The models carry the constraints' on-chip variation (5% on cells, 10% on the SRAMs) in their
 tables, so the chip must not derate ``dce`` again. Each model is checked against flat timing of the
-same database on one input and one output at every corner (``model_check.rpt``, tolerance 5 ps).
-On run rel2 every figure was within 1.3 ps, and every port figure was on the pessimistic side. The
-models carry the cell derate in process scale factors and the net derate in wire resistance scaled
+same database at every corner (``model_check.rpt``, tolerance 5 ps). On each interface (north, south,
+APB and scan) the check takes the inputs with the smallest and the largest setup and hold
+requirement and the outputs with the smallest and the largest latest and earliest arrival, and it
+compares the clock insertion delays. On run rel2's database every compared figure was within 3.5 ps.
+``rst_n``, ``presetn`` and ``scan_in[3]`` are not compared. Their worst paths are bounded by
+``set_max_delay -ignore_clock_latency``, and ``write_timing_model`` folds the capture clock's
+insertion delay into their setup arcs, so the models accept them later than the block does by about
+that delay (82 to 374 ps on rel2). The chip must bound them with its own maximum delay and must not
+time them with the models' arcs. The models carry the cell derate in process scale factors and the net derate in wire resistance scaled
 5% up (late) or down (early). Output arcs are made from arrivals timed with no load on the ports,
 since the chip's timing adds the load it puts on each port. The SDC names leaf pins of the final
 netlist as clock references, so it serves flat timing of the chip with the netlist, not timing with

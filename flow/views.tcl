@@ -47,8 +47,6 @@ proc source_without_drivers {file} {
 }
 
 # Model check against flat timing
-set check_input      {cmd_data[0]}
-set check_output     {cmd_ready[0]}
 set model_tolerance  5.0
 
 # ----------------------------------------------------------------------------
@@ -82,16 +80,24 @@ proc worst {times side} {
   tcl::mathfunc::$side {*}[dict values $times]
 }
 
-# Latest input arrival that meets setup and earliest that meets hold, in ps from the clock edge.
-proc input_window {port {scene ""}} {
-  set window {}
-  foreach side {max min} {
-    set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
-    set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side {*}$scenes] 0]
-    if {$end eq ""} { error "no $side path from $port" }
+# An input's figures are the latest arrival that meets setup and the earliest
+# that meets hold, in ps from the clock edge, over every path from the port.
+# A port whose worst path is bounded by set_max_delay -ignore_clock_latency
+# returns bounded instead. The model folds the capture clock's insertion
+# delay into such an arc, so it has no figure to compare with flat timing.
+proc input_requirements {port {scene ""}} {
+  set found {}
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  foreach end [find_timing_paths -from $port -path_delay min_max {*}$scenes] {
+    if {[$end is_path_delay]} { return bounded }
     set start [[[$end path] start_path] arrival]
-    set slack [$end slack]
-    lappend window [expr {($side eq "max" ? $start + $slack : $start - $slack) * 1e12}]
+    switch [$end min_max] {
+      max     { set kind setup; set time [expr {($start + [$end slack]) * 1e12}]; set tighter min }
+      min     { set kind hold;  set time [expr {($start - [$end slack]) * 1e12}]; set tighter max }
+      default { error "path end from [get_full_name $port] is neither min nor max" }
+    }
+    if {[dict exists $found $kind]} { set time [tcl::mathfunc::$tighter $time [dict get $found $kind]] }
+    dict set found $kind $time
   }
-  return $window
+  return $found
 }

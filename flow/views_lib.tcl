@@ -56,12 +56,96 @@ read_spef $spef
 # Flat figures
 # ----------------------------------------------------------------------------
 # Sign-off times with the derates of the constraints and no scale factor.
-lassign [input_window $check_input] setup_arrival hold_arrival
+# Interfaces by port name, clk and pclk aside
+set interfaces {
+  north {cmd_valid* cmd_data* cmd_ready* evt_* rst_n}
+  south {dma_* ntx_*}
+  apb   {apb_* presetn}
+  scan  {scan_in* scan_out* scan_en test_mode scan_clk*}
+}
+
+# Figures of every port
+dict for {interface patterns} $interfaces {
+  set bounded($interface) {}
+  foreach kind {setup hold latest earliest} {
+    set timed($interface,$kind) {}
+    set untimed($interface,$kind) {}
+  }
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$name in {clk pclk} || $direction in {power ground}} continue
+
+  set matches {}
+  dict for {interface patterns} $interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend matches $interface }
+    }
+  }
+  if {[llength $matches] != 1} { error "port $name belongs to [llength $matches] interfaces of the model check" }
+
+  switch $direction {
+    input {
+      set kinds {setup hold}
+      set times [input_requirements $port]
+      if {$times eq "bounded"} {
+        lappend bounded($matches) $name
+        continue
+      }
+    }
+    output {
+      set kinds {latest earliest}
+      set times {}
+      foreach kind $kinds side {max min} {
+        set arrivals [port_arrivals $name $side]
+        if {[dict size $arrivals]} { dict set times $kind [worst $arrivals $side] }
+      }
+    }
+    default { error "port $name is neither input nor output" }
+  }
+  foreach kind $kinds {
+    if {[dict exists $times $kind]} {
+      lappend timed($matches,$kind) [list $name [dict get $times $kind]]
+    } else {
+      lappend untimed($matches,$kind) $name
+    }
+  }
+}
+
+# Smallest and largest figure of each interface
 set flat [open $view_work/flat_$corner.tcl w]
-puts $flat "set flat($corner,setup) $setup_arrival"
-puts $flat "set flat($corner,hold) $hold_arrival"
-puts $flat "set flat($corner,output_max) [worst [port_arrivals $check_output max] max]"
-puts $flat "set flat($corner,output_min) [worst [port_arrivals $check_output min] min]"
+puts $flat [list set flat($corner,interfaces) $interfaces]
+set paths $view_work/flat_paths_$corner.rpt
+file delete $paths
+dict for {interface patterns} $interfaces {
+  if {![llength [concat $timed($interface,setup) $untimed($interface,setup) $timed($interface,latest) $untimed($interface,latest) \
+      $bounded($interface)]]} {
+    error "no port matches interface $interface"
+  }
+  puts $flat [list set flat($corner,$interface,bounded) $bounded($interface)]
+  foreach kind {setup latest} {
+    if {[llength $untimed($interface,$kind)] && ![llength $timed($interface,$kind)]} {
+      error "no $kind figure on any port of $interface"
+    }
+  }
+  foreach kind {setup hold latest earliest} side {max min max min} {
+    set extremes {}
+    if {[llength $timed($interface,$kind)]} {
+      set ordered [lsort -real -index 1 $timed($interface,$kind)]
+      set extremes [list [lindex $ordered 0] [lindex $ordered end]]
+    }
+    puts $flat [list set flat($corner,$interface,$kind) $extremes]
+    puts $flat [list set flat($corner,$interface,$kind,timed) [lmap figure $timed($interface,$kind) { lindex $figure 0 }]]
+    puts $flat [list set flat($corner,$interface,$kind,untimed) $untimed($interface,$kind)]
+    set ends [expr {$kind in {setup hold} ? "-from" : "-to"}]
+    foreach pin [lsort -unique [lmap figure $extremes { lindex $figure 0 }]] {
+      report_checks $ends [get_ports $pin] -path_delay $side -format full_clock_expanded -digits 2 >> $paths
+    }
+  }
+}
+
+# Clock insertion
 foreach clock {clk pclk} {
   sta::redirect_string_begin
   report_clock_latency -clocks $clock -digits 3
@@ -72,10 +156,6 @@ foreach clock {clk pclk} {
   puts $flat "set flat($corner,latency_$clock) {$early $late}"
 }
 close $flat
-report_checks -from [get_ports $check_input] -path_delay min_max -format full_clock_expanded -digits 2 \
-  > $view_work/flat_paths_$corner.rpt
-report_checks -to [get_ports $check_output] -path_delay min_max -format full_clock_expanded -digits 2 \
-  >> $view_work/flat_paths_$corner.rpt
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -87,11 +167,19 @@ unset_timing_derate
 set_pvt [get_cells *] -max -process 2.0 -voltage $nominal_voltage -temperature $nominal_temperature
 set_pvt [get_cells *] -min -process 0.0 -voltage $nominal_voltage -temperature $nominal_temperature
 
+# The script exits with 3 and a message of its own when it scales nothing.
+# Any other exit status or message comes from awk itself.
 proc scaled_spef {file factor copy} {
   set script {/^\*RES/ { res = 1; print; next } /^\*(END|CAP|CONN|D_NET|R_NET)/ { res = 0 }
     res && NF == 4 { $4 = sprintf("%.6g", $4 * factor); scaled++ } { print }
-    END { if (!scaled) exit 1 }}
-  if {[catch {exec awk -v factor=$factor $script $file > $copy}]} { error "$file: no resistance scaled" }
+    END { if (!scaled) { print "no resistance scaled" > "/dev/stderr"; exit 3 } }}
+  if {[catch {exec awk -v factor=$factor $script $file > $copy} message options]} {
+    lassign [dict get $options -errorcode] kind process status
+    if {$kind eq "CHILDSTATUS" && $status == 3 && $message eq "no resistance scaled"} {
+      error "$file: no resistance scaled"
+    }
+    error "awk failed on $file: $message"
+  }
   return $copy
 }
 set late_spef  [scaled_spef $spef [expr {1 + $net_variation}] $view_work/late_$corner.spef]
