@@ -11,7 +11,7 @@ set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> base]} continue
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || [is_spare $inst]} continue
   incr count
   if {$count % 5 >= 2} continue
   set master [$db findMaster ${base}_ASAP7_75t_SL]
