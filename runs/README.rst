@@ -60,6 +60,18 @@ rel2        route   not read  not read  not read  0        0 (DRT)   not read
 rel2        eco     -0.8 ps   -0.001 ns +7.9 ps   0        0 (DRT)   not read
 rel2        final   0.0 ps    0.0 ns    +7.9 ps   0        not run   not read
 rel2        signoff +4.2 ps   0.0 ns    +7.8 ps   0        0 (drc)   12,136 um2
+spares1     cts     -24.5 ps  -0.97 ns  -0.3 ps   not run  not run   not read
+spares1     hold    not run   not run   +0.2 ps   not run  not run   not read
+spares1     groute  -28.6 ps  -0.79 ns  -17.0 ps  0        not run   not read
+spares1     grepair -22.2 ps  -0.07 ns  -14.0 ps  0        not run   not read
+rel3        cts     -24.5 ps  -0.97 ns  -0.3 ps   not run  not run   not read
+rel3        hold    not run   not run   +0.2 ps   not run  not run   not read
+rel3        groute  -28.6 ps  -0.79 ns  -17.0 ps  0        not run   not read
+rel3        grepair -22.2 ps  -0.07 ns  -14.0 ps  0        not run   not read
+rel3        route   not read  not read  not read  0        0 (DRT)   not read
+rel3        eco     -56.4 ps  -1.60 ns  +7.2 ps   0        0 (DRT)   not read
+rel3        final   -48.9 ps  -0.34 ns  +7.2 ps   0        not run   not read
+rel3        signoff -48.9 ps  -0.32 ns  +7.2 ps   0        0 (drc)   12,344 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -97,3 +109,9 @@ end, on the files of commit 646f547 (release 1.1, ``signoff_rel2.rst``): every s
 included, the hand-off views with the model check passing, the project's scripts and the whole
 sign-off run, SIGNOFF PASS. Its rows equal rel1's, and its report excerpts are in
 ``reports_rel2.rst``.
+Run spares1 is a trial of the stages from the new spares stage to the global route, in a scratch
+folder from run rel2's repaired database at 8 threads. Run rel3 is ``make signoff`` at 12 threads
+with the spares stage, restarted twice on its build folder after two stops in the project's own
+scripts (``signoff_rel3.rst``). Its rows up to the global route equal spares1's, and it ends at
+SIGNOFF FAIL with setup 48.9 ps short at SS and 18 pins over the slew limit. Its signoff hold figure
+is func at FF, and its report excerpts are in ``reports_rel3.rst``.

@@ -6,13 +6,28 @@ against a table of 128 windows, cuts them into burst descriptors for the host DM
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-![Unit map of the routed block, run rel2](runs/layout.png)
+![Unit map of the routed block, run rel3](runs/layout.png)
 
-The picture is the routed database of run rel2, with the standard cells coloured by unit
-(`make picture`). Commands enter the lanes under the eight queue SRAMs on the north edge, pass the
-arbiter and window stage in the middle band and the splitter between the window SRAM pair, and leave
-through the two egress units on the south edge. Completions return into the scoreboard pairs
-south-west and south-east and free the lanes' tracker entries.
+The picture is the routed database of run rel3, with the standard cells coloured by unit and a
+white square at the centre of each of the 153 spare groups (`make picture`). Commands enter the
+lanes under the eight queue SRAMs on the north edge, pass the arbiter and window stage in the middle
+band and the splitter between the window SRAM pair, and leave through the two egress units on the
+south edge. Completions return into the scoreboard pairs south-west and south-east and free the
+lanes' tracker entries.
+
+The block carries spare cells for metal-only fixes, since four copies of it go on the chip: 153
+groups of 12 RVT cells (two inverters, two NAND2, two NOR2, a buffer, an AOI22, an OAI22, an XOR2, a
+scan flop and the tie cell that holds every input), fixed and dont_touch, placed by the spares stage
+after placement repair and ahead of the clock tree. They take 220.8 um2, 1.82% of the logic cell
+area of run rel3, and no cell of that run lies more than 21.4 um (Manhattan) from the centre of a
+complete group, against a limit of 30 um (`scripts/check_spares.tcl`). The specification's floorplan
+section gives the groups, their regions and the rule by which a fix uses them.
+
+Run rel3 (`runs/signoff_rel3.rst`), the first `make signoff` with the spares, is not signed off: it
+misses setup at SS by 48.9 ps on 22 paths from the registered core reset to the SRAM collars, and
+the 320 ps slew limit on 18 pins, so its sign-off run gave `SIGNOFF FAIL` (26 passed; failed:
+slack, electrical, record). The misses stand in `signoff/pending`, and release 1.2 has not been
+made. The signed-off design is still release 1.1, described below, whose files have no spares.
 
 Run rel2 is one `make signoff` from an empty build folder, run to its end: every stage to the GDS,
 the eco stage included, every hand-off view with its model check, the project's own scripts with
@@ -38,7 +53,7 @@ failing test.
 
 ## Targets against measured results
 
-Run rel2 is `make signoff NUM_THREADS=12` started once from an empty build folder in a fresh clone,
+The table below is release 1.1's. Run rel2 is `make signoff NUM_THREADS=12` started once from an empty build folder in a fresh clone,
 on the files of commit 646f547 (`runs/signoff_rel2.rst` says how the clone came to that commit
 during the detailed route). Its figures are sign-off's unless a script is named; the report
 excerpts are in `runs/reports_rel2.rst`. Every figure it wrote to `runs/signoff.csv` equals run
@@ -68,7 +83,22 @@ rel1's.
 | Starting utilization | 54% within one point, frozen outline | 54.00%, die 314.496 x 82.080 um, 25,813.8 um2 | rel2, 646f547, `scripts/check_floorplan.tcl` |
 | Scan shift, 16 chains | every chain shifts | pass | rel2, 646f547, `scripts/scan_shift.py` |
 | Reset, four-state | no control output unknown | pass, 20 outputs | rel2, 646f547, `scripts/four_state.py` |
-| Timing models | within 5 ps of flat timing | every figure within 1.3 ps at SS, FF and TT, every port figure on the pessimistic side | rel2, 646f547, `flow/views_model_check.tcl` |
+| Timing models | within 5 ps of flat timing | `cmd_data[0]`, `cmd_ready[0]` and the clock insertion within 1.3 ps at SS, FF and TT, the port figures on the pessimistic side | rel2, 646f547, `flow/views_model_check.tcl` |
+
+Run rel3 (commits 4f9c947 to d117b25, with the spares) measured the figures below where they
+differ from rel2's or are new; `runs/signoff_rel3.rst` compares every sign-off figure of the two runs.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup | 1.0 ns at SS with 5% OCV | -48.9 ps WNS at SS in func and mbist, 22 endpoints (miss, pending) | rel3, d117b25, sign-off |
+| Core clock, hold | 0 at SS and FF, every mode | +7.2 ps worst (func at FF) | rel3, d117b25, sign-off |
+| Signal slew | 320 ps at SS | 18 pins over, worst 368.2 ps (miss, pending) | rel3, d117b25, sign-off |
+| Spare groups | about 2% of cell area (1.5 to 3%), every cell within 30 um of a complete group | 153 groups, 220.8 um2, 1.82%; largest distance 21.4 um | rel3, d117b25, `scripts/check_spares.tcl` |
+| Utilization, final | reported with and without spares | 67.23% without spares, 68.15% with | rel3, d117b25, `scripts/check_spares.tcl` |
+| Functional IR drop | 2.4% at peak | VDD 1.57%, VSS 1.78% at 44.9 mW (estimate) | rel3, d117b25, sign-off |
+| SLVT share, hold buffers | at most 32%, under 8% | 3.27%, 3.14% (spares not counted) | rel3, d117b25, `scripts/cell_shares.tcl` |
+| Group trees | means within 20 ps | 521.3 to 533.6 ps, 12.3 ps apart | rel3, d117b25, `scripts/clock_groups.tcl` |
+| Timing models | within 5 ps of flat timing | every compared figure within 3.0 ps; the earliest and latest pin of each interface at SS, FF and TT, `rst_n`, `presetn` and `scan_in[3]` not compared | rel3, d117b25, `flow/views_model_check.tcl` |
 
 The cell count is an estimate in the plan: about 50,000 cells was the planned size, and the measured
 one at `TRACKER_ENTRIES` = 6 is 60,359 after synthesis. No legal setting comes nearer, and 6 is the
@@ -88,26 +118,35 @@ stage, the final views, the GDS and the hand-off views (`make views`). `make scr
 each of the project's own scripts failing on a bad input, and `make excerpts` writes the report
 excerpts after its broken copy is rejected. `make ci` passes.
 
-Open: nothing that a target or a check of the project needs. The eco stage routes every net again
-(30 min at 12 threads), because routing only the changed nets left 8 violations at SRAM pins on run
-rel1 that were not traced to their cause. The finish stage reads `eco_after.spef`, which the eco
-stage writes beside `eco.odb`, and the Makefile does not list it as an input of the finish stage.
-The finish stage's SLVT swap skips sequential cells by their master names (SDF, DFF, ICG, DLL), not
-by Liberty's sequential flag.
+Open: release 1.2. With the spares stage, run rel3 misses setup at SS by 48.9 ps and the slew
+limit on 18 pins after the eco stage, which started from -39.5 ps and ended at -56.4 ps after its
+full reroute, where rel2's ended at -0.8 ps (`runs/signoff_rel3.rst`). The eco stage still routes
+every net again (28 min on rel3): routing only the changed nets was traced on rel2's database to a
+DRT-1231 stop on an old wire cut by a routing window's edge and to the crowded escape strips of the
+SRAM pins, and neither incremental route converged (`runs/eco_rel2.rst`). The spares stage of
+rel3 named each tie net as its tie cell, which Icarus refused; rel3's final database was renamed by
+`scripts/rename_spare_ties.tcl`, and the stage names them `<group>_tie_low` from commit f689aa0,
+which no run has yet used. The finish stage now lists `eco_after.spef` as an input, knows
+sequential cells by their Liberty setup checks, aims its SLVT swaps at 5 ps and undoes a round that
+breaks hold.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
 crossing from the last register of chain 2 (`apb_rdata[28]`) to `scan_out[2]` is listed with a
 reason and not verified. The network SRAM pair leads its collar registers by only 3.4 and 8.4 ps.
 The placement estimate was calibrated on run dce2's extraction and reads pessimistic by about
-30 ps on the later runs. Setup at SS has 4.2 ps of margin and hold at FF 7.8 ps.
+30 ps on the later runs, but on rel3 the eco stage's repair read its worst path 42 ps kinder than
+extraction after the reroute. Setup at SS has 4.2 ps of margin on release 1.1 and hold at FF 7.8 ps.
+The model check does not compare `rst_n`, `presetn` and `scan_in[3]`, whose max-delay bounds the
+models cannot carry (`doc/integration.rst`). The region of a spare group is read from its name, and
+the check does not test it against the group's place.
 
 ## Hand-off views
 
 `make views` writes the views below into `build/<run>/views/` from the final database; none is
 committed, and `doc/integration.rst` describes their use. On run rel2 every view was written inside
 `make signoff`, `make views-cases` showed the read-back rejecting the raw abstract (18 of its checks
-failed), and the model check found every figure within 1.3 ps of flat timing. The models carry the
+failed), and the model check of release 1.1 (one input, one output and the clock insertion) found every figure within 1.3 ps of flat timing. The models carry the
 cell derate in process scale factors and the net derate in wire resistance scaled by 5% up (late)
 or down (early), and output arrivals are timed with no port load before `write_timing_model`, which
 adds the integrator's load itself (`runs/signoff_rel2.rst`).
