@@ -44,7 +44,8 @@ tables, so the chip must not derate ``dce`` again. Each model is checked against
 same database at every corner (``model_check.rpt``, tolerance 5 ps). On each interface (north, south,
 APB and scan) the check takes the inputs with the smallest and the largest setup and hold
 requirement and the outputs with the smallest and the largest latest and earliest arrival, and it
-compares the clock insertion delays. On run rel2's database every compared figure was within 3.5 ps.
+compares the clock insertion delays. On run rel3 every compared figure was within 3.0 ps, and on run
+rel2's database, with the view scripts run again in a scratch folder, within 3.5 ps.
 ``rst_n``, ``presetn`` and ``scan_in[3]`` are not compared. Their worst paths are bounded by
 ``set_max_delay -ignore_clock_latency``, and ``write_timing_model`` folds the capture clock's
 insertion delay into their setup arcs, so the models accept them later than the block does by about

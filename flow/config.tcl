@@ -218,6 +218,24 @@ proc is_spare {inst} {
   return [string match spare_* [$inst getName]]
 }
 
+# Verilog refuses a net named as an instance, so the tie net is not named as its tie cell.
+proc spare_tie_net {prefix} {
+  return ${prefix}_tie_low
+}
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+proc write_final_views {} {
+  write_db $::build/final.odb
+  write_def $::build/final.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::build/final.v
+  write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $::build/final_power.v
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/final.spef
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

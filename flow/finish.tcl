@@ -64,20 +64,10 @@ report_worst_slack -min -digits 1
 if {[worst_slack -min] < 0} { error "hold fails after the threshold voltage swaps" }
 
 # ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
-write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $build/final_power.v
-
-# ----------------------------------------------------------------------------
-# Extraction and timing
+# Views, extraction and timing
 # ----------------------------------------------------------------------------
 # Extraction writes the SPEF only; timing reads it back for each corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+write_final_views
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $build/final_paths.rpt

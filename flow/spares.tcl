@@ -194,7 +194,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set region [region_of $x $y]
     dict incr counts $region
     set prefix "spare_${region}_[dict get $counts $region]"
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie_net [odb::dbNet_create $block [spare_tie_net $prefix]]
     set members {}
     foreach {kind master_name} $spare_kinds {
       set master [[ord::get_db] findMaster $master_name]

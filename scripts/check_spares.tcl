@@ -169,9 +169,10 @@ dict for {name entry} $spares {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set net [$term getNet]
     set on  [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+    set tie_name [spare_tie_net $prefix]
     if {$kind eq "tie" || [$mterm getIoType] eq "INPUT"} {
-      if {$net eq "NULL" || [$net getName] ne "${prefix}_tie_low"} {
-        fail "spare used" "spare used $name: [$mterm getName] is on $on, not ${prefix}_tie_low"
+      if {$net eq "NULL" || [$net getName] ne $tie_name} {
+        fail "spare used" "spare used $name: [$mterm getName] is on $on, not $tie_name"
       }
     } elseif {$net ne "NULL"} {
       fail "spare used" "spare used $name: output [$mterm getName] is on $on"
@@ -180,25 +181,26 @@ dict for {name entry} $spares {
 }
 
 foreach prefix [dict keys $members] {
-  set net [$block findNet ${prefix}_tie_low]
+  set tie_name [spare_tie_net $prefix]
+  set net [$block findNet $tie_name]
   if {$net eq "NULL"} {
-    fail "spare used" "spare used $prefix: no net ${prefix}_tie_low"
+    fail "spare used" "spare used $prefix: no net $tie_name"
     continue
   }
-  if {![$net isDoNotTouch]} { fail "spare unprotected" "spare unprotected ${prefix}_tie_low: net not dont_touch" }
-  foreach port [$net getBTerms] { fail "spare used" "spare used ${prefix}_tie_low: reaches port [$port getName]" }
+  if {![$net isDoNotTouch]} { fail "spare unprotected" "spare unprotected $tie_name: net not dont_touch" }
+  foreach port [$net getBTerms] { fail "spare used" "spare used $tie_name: reaches port [$port getName]" }
   set drivers 0
   foreach term [$net getITerms] {
     set inst   [$term getInst]
     set pin    [$inst getName]/[[$term getMTerm] getName]
     set parsed [parse_spare [$inst getName]]
     if {![is_spare $inst] || [lindex $parsed 0] ne $prefix} {
-      fail "spare used" "spare used ${prefix}_tie_low: reaches $pin"
+      fail "spare used" "spare used $tie_name: reaches $pin"
     } elseif {[[$term getMTerm] getIoType] ne "INPUT"} {
       incr drivers
     }
   }
-  if {$drivers != 1} { fail "spare used" "spare used ${prefix}_tie_low: $drivers drivers, not the group's tie cell alone" }
+  if {$drivers != 1} { fail "spare used" "spare used $tie_name: $drivers drivers, not the group's tie cell alone" }
 }
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ proc protect {inst net} {
   $net setDoNotTouch 1
 }
 
-set tie_net [$block findNet spare_middle_1_tie_low]
+set tie_net [$block findNet [spare_tie_net spare_middle_1]]
 switch $case {
   region {
     # Every group of egress_ntx removed
@@ -39,7 +39,7 @@ switch $case {
       incr removed
     }
     foreach net [$block getNets] {
-      if {[string match spare_egress_ntx_*_tie_low [$net getName]]} { odb::dbNet_destroy $net }
+      if {[string match [spare_tie_net spare_egress_ntx_*] [$net getName]]} { odb::dbNet_destroy $net }
     }
     if {$removed == 0} { error "no egress_ntx spares in $::env(CHECK_ODB)" }
     puts "removed $removed spares of egress_ntx"

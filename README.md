@@ -126,7 +126,8 @@ DRT-1231 stop on an old wire cut by a routing window's edge and to the crowded e
 SRAM pins, and neither incremental route converged (`runs/eco_rel2.rst`). The spares stage of
 rel3 named each tie net as its tie cell, which Icarus refused; rel3's final database was renamed by
 `scripts/rename_spare_ties.tcl`, and the stage names them `<group>_tie_low` from commit f689aa0,
-which no run has yet used. The finish stage now lists `eco_after.spef` as an input, knows
+which no run has yet used, and the finish stage writes its views through the same procedure as that
+script (`write_final_views` in `flow/config.tcl`), also not yet run in a flow. The finish stage now lists `eco_after.spef` as an input, knows
 sequential cells by their Liberty setup checks, aims its SLVT swaps at 5 ps and undoes a round that
 breaks hold.
 
