@@ -4,13 +4,99 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
+# Hold in the BIST and shift modes is timed in child sessions of this script,
+# because the port budgets of one mode refuse the reference pins of the other.
+set script [file normalize [info script]]
+set step   [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "all"}]
+if {$step ni {all mbist shift}} { error "unknown finish step $step" }
+
 read_db $build/eco.odb
 read_corners
 source $platform/setRC.tcl
 set clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+read_sdc $root/constraints/[expr {$step eq "all" ? "func" : $step}].sdc
 set_propagated_clock [all_clocks]
 set_variation
+read_spef -corner slow $build/eco_after.spef
+read_spef -corner fast $build/eco_after.spef
+
+proc is_sequential {lib_cell} {
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    if {[$arc_set role] eq "setup"} { return 1 }
+  }
+  return 0
+}
+
+proc restore {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+# Gates pass the clock through, so a combinational arc tells them from flops.
+proc is_clock_gate {lib_cell} {
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    if {[$arc_set role] eq "combinational"} { return 1 }
+  }
+  return 0
+}
+
+proc to_slvt {cell} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} return
+  replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+}
+
+# A flop that went to SLVT and starts or ends a path below the hold floor
+# goes back. Where no such flop is found, the gates go back if that helps,
+# since a gate moves the clock of every register below it. The floor is
+# 2 ps, or the slack before the swaps where that is lower. Returns the names
+# restored.
+proc restore_for_hold {sequential} {
+  set restored {}
+  while {[worst_slack -min] < $::hold_floor && [dict size $sequential] > 0} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::hold_floor] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} continue
+        if {[dict exists $sequential [get_full_name $cell]]} { dict set found [get_full_name $cell] 1 }
+      }
+    }
+    if {[dict size $found] == 0} {
+      set gates [dict filter $sequential script {name master} { is_clock_gate [get_lib_cells -of_objects [get_cells $name]] }]
+      set slack [worst_slack -min]
+      dict for {name master} $gates { restore $name $master }
+      if {[worst_slack -min] <= $slack} {
+        dict for {name master} $gates { to_slvt [get_cells $name] }
+        break
+      }
+      set found $gates
+    }
+    if {[dict size $found] == 0} break
+    puts [format "hold %.1f ps, restored: %s" [worst_slack -min] [dict keys $found]]
+    foreach name [dict keys $found] {
+      restore $name [dict get $sequential $name]
+      dict unset sequential $name
+      lappend restored $name
+    }
+  }
+  return $restored
+}
+
+# ----------------------------------------------------------------------------
+# Hold of the other modes after the swaps
+# ----------------------------------------------------------------------------
+if {$step ne "all"} {
+  source $build/finish_swaps.tcl
+  set hold_floor [expr {min(2.0, [worst_slack -min])}]
+  foreach name $swapped_cells { to_slvt [get_cells $name] }
+  set swapped_hold [worst_slack -min]
+  set restored [restore_for_hold $sequential_swaps]
+  set file [open $build/finish_$step.tcl w]
+  puts $file [list set mode_restored $restored]
+  close $file
+  puts [format "%s hold %.1f ps after the swaps, %.1f ps with %d flops and gates restored" \
+    $step $swapped_hold [worst_slack -min] [llength $restored]]
+  if {[worst_slack -min] < 0} { error "$step hold fails after the threshold voltage swaps" }
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Threshold voltage swaps
@@ -19,20 +105,15 @@ set_variation
 # SLVT, whose cells have the same outline and pins, so no wire changes and
 # the eco stage's extraction still holds. A round of swaps that breaks hold
 # is undone, last round first.
-read_spef -corner slow $build/eco_after.spef
-read_spef -corner fast $build/eco_after.spef
+# Flops and clock gates on those paths go to SLVT too. On run rel3 the core
+# reset register took 39 ps off its tree's paths, and the DMA skid gate's
+# enable check gained 41 ps, where every gate of those paths was SLVT
+# already. Each one that breaks hold in either mode goes back. Hold buffers
+# and delay cells keep their flavour.
 set swap_margin 5.0
+set hold_floor [expr {min(2.0, [worst_slack -min])}]
 set rounds {}
-
-# Flops, latches and clock gates keep their flavour. They are known by the
-# setup checks of their Liberty cells.
-proc is_sequential {lib_cell} {
-  foreach arc_set [$lib_cell timing_arc_sets] {
-    if {[$arc_set role] eq "setup"} { return 1 }
-  }
-  return 0
-}
-
+set sequential [dict create]
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]
   set swaps {}
@@ -41,24 +122,58 @@ for {set round 0} {$round < 10} {incr round} {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq ""} continue
       set master [get_property $cell ref_name]
-      if {[is_sequential [get_lib_cells -of_objects $cell]] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      if {[string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
       if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
-      replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+      to_slvt $cell
       lappend swaps [list [get_full_name $cell] $master]
+      if {[is_sequential [get_lib_cells -of_objects $cell]]} { dict set sequential [get_full_name $cell] $master }
     }
   }
   if {[llength $swaps] == 0} break
   lappend rounds $swaps
 }
+set restored [restore_for_hold $sequential]
+foreach name $restored { dict unset sequential $name }
 while {[worst_slack -min] < 0 && [llength $rounds] > 0} {
   foreach swap [lreverse [lindex $rounds end]] {
     lassign $swap name master
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    restore $name $master
+    dict unset sequential $name
   }
   set rounds [lrange $rounds 0 end-1]
   puts "round [llength $rounds] of swaps undone for hold"
 }
-puts "cells moved to SLVT: [llength [concat {*}$rounds]] in [llength $rounds] rounds"
+if {[worst_slack -min] < 0} { error "hold fails after the threshold voltage swaps" }
+
+if {[dict size $sequential] > 0} {
+  set file [open $build/finish_swaps.tcl w]
+  set swapped_cells {}
+  foreach swap [concat {*}$rounds] {
+    set name [lindex $swap 0]
+    if {[string match *_SL [get_property [get_cells $name] ref_name]]} { lappend swapped_cells $name }
+  }
+  puts $file [list set swapped_cells $swapped_cells]
+  puts $file [list set sequential_swaps $sequential]
+  close $file
+  foreach mode {mbist shift} {
+    set ::env(FINISH_STEP) $mode
+    exec openroad -exit -no_init -threads [ord::thread_count] -log $build/finish_$mode.log $script >@ stdout 2>@ stderr
+    source $build/finish_$mode.tcl
+    foreach name $mode_restored {
+      if {![dict exists $sequential $name]} continue
+      restore $name [dict get $sequential $name]
+      dict unset sequential $name
+      lappend restored $name
+    }
+  }
+  unset ::env(FINISH_STEP)
+}
+set swapped 0
+foreach swap [concat {*}$rounds] {
+  if {[string match *_SL [get_property [get_cells [lindex $swap 0]] ref_name]]} { incr swapped }
+}
+puts "cells moved to SLVT: $swapped in [llength $rounds] rounds, flops and clock gates among them: [dict size $sequential], flops and gates restored for hold: [llength $restored]"
 report_wns -digits 1
 report_worst_slack -min -digits 1
 if {[worst_slack -min] < 0} { error "hold fails after the threshold voltage swaps" }
