@@ -133,6 +133,34 @@ for {set round 0} {$round < 10} {incr round} {
   if {[llength $swaps] == 0} break
   lappend rounds $swaps
 }
+
+# Drivers of nets over the slew limit
+report_check_types -max_slew -violators > $build/finish_slew.rpt
+set file [open $build/finish_slew.rpt]
+set swaps {}
+set violators 0
+foreach line [split [read $file] "\n"] {
+  if {![string match "*(VIOLATED)" $line]} continue
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    error "finish_slew.rpt: line not understood: $line"
+  }
+  incr violators
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[is_sequential [get_lib_cells -of_objects $cell]] || [string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [get_lib_cells -quiet */${stem}SL] eq ""} continue
+    to_slvt $cell
+    lappend swaps [list [get_full_name $cell] $master]
+  }
+}
+close $file
+puts "slew limit: $violators pins over, [llength $swaps] drivers moved to SLVT"
+if {[llength $swaps] > 0} { lappend rounds $swaps }
 set restored [restore_for_hold $sequential]
 foreach name $restored { dict unset sequential $name }
 while {[worst_slack -min] < 0 && [llength $rounds] > 0} {
