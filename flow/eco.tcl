@@ -78,6 +78,14 @@ proc snapshot {} {
   return [list $pins $cells]
 }
 
+# A threshold swap keeps the outline and pins, so its wires stay.
+proc same_footprint {was now} {
+  lassign $was place orient master
+  lassign $now now_place now_orient now_master
+  if {$place ne $now_place || $orient ne $now_orient} { return 0 }
+  return [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $now_master ""]}]
+}
+
 # Nets whose pins changed or whose cells are new, moved or resized, and those cells
 proc changes {before} {
   lassign $before pins cells
@@ -89,6 +97,7 @@ proc changes {before} {
     set name [$inst getName]
     set now  [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    if {[dict exists $cells $name] && [same_footprint [dict get $cells $name] $now]} continue
     lappend moved $name
     foreach term [$inst getITerms] {
       set net [$term getNet]
@@ -323,7 +332,29 @@ if {$step eq "func"} {
   # ----------------------------------------------------------------------------
   buffer_shift_clock_ports
   repair_design_with_test_pins
+
+  # A net that the setup repair touches loses its wire, and the global router
+  # routes it again among the wires that stay, which took long nets down to
+  # M2 and M3: on run rel3 one load of the 39-pin core reset net ahead of
+  # wire4091 was sized up, and the net's wire delay went from 53 to 119 ps,
+  # over the slew limit. Nets with over 50 um of wire, their drivers and loads
+  # are left to the finish stage's threshold swaps, which keep every wire.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] < round(50 * $dbu)} continue
+    lappend held $net
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { lappend held $inst }
+    }
+  }
+  foreach object $held { $object setDoNotTouch 1 }
+  puts "nets and cells held for the setup repair: [llength $held]"
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  foreach object $held { $object setDoNotTouch 0 }
+
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $route_hold_margin
   set_dont_use $dont_use
@@ -358,45 +389,46 @@ if {$step eq "func"} {
   place_fillers
 
   # ----------------------------------------------------------------------------
-  # Guides
+  # Wires and guides of changed nets
   # ----------------------------------------------------------------------------
-  # Every net loses its wire here, as the route step routes them all again.
-  # With the old wires in place, the global router took the changed nets down
-  # the stack (run rel3: on M2 from 1,150 um to 2,311 um, on M7 from 610 um to
-  # 48 um), and the 39-pin core reset net ahead of wire4091 went from 53 to
-  # 119 ps of wire delay and over the slew limit. Without them the global
-  # route is made again for every net, as in the global route stage.
+  # The router keeps every wire it finds, so each changed net loses its wire.
+  # The global router then routes only the nets without wires, against the
+  # demand of the wires that stay, and leaves all other guides as they were.
+  # Its incremental mode was no use here: it routed none of the nets that had
+  # lost their wires without a pin moving, and it stops the repair on
+  # estimated parasitics (EST-0104).
   set guides [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set guides [$net getName] [guide_boxes $net] }
   }
   lassign [changes $before] nets cells
-  set touched [dict create]
-  foreach name [concat $nets $shift_nets] {
-    if {[$block findNet $name] ne "NULL"} { dict set touched $name 1 }
-  }
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+  set touched [lsort -unique [concat $nets $shift_nets]]
+  set rerouted 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr removed
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
   }
-  puts "nets changed: [dict size $touched], wires removed: $removed"
+  puts "nets routed again: $rerouted"
+  # Layer assignment is resistance-aware, as in the global route stage. Without
+  # it the changed nets of run rel3 went down the stack (on M2 from 1,150 um of
+  # wire to 2,311 um, on M7 from 610 um to 48 um): the 38-load core reset
+  # net behind wire4091 went from 53 to 119 ps of wire delay, and the repair's
+  # -14.5 ps became -56.4 ps after the route.
   global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/congestion_eco.rpt
 
   set moved_guides 0
   foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set name [$net getName]
-    if {[$net isSpecial] || [dict exists $touched $name]} continue
     if {[dict exists $guides $name] && [dict get $guides $name] ne [guide_boxes $net]} { incr moved_guides }
   }
   puts "unchanged nets with new guides: $moved_guides"
 
   set file [open $build/eco_counts.tcl w]
-  puts $file [list set changed_nets [dict size $touched]]
-  puts $file [list set removed_wires $removed]
+  puts $file [list set changed_nets $rerouted]
   puts $file [list set changed_cells [llength [lsort -unique [concat $cells $shift_cells]]]]
   puts $file [list set moved_guides $moved_guides]
   puts $file [list set hold_count $hold_count]
@@ -419,9 +451,18 @@ if {$step eq "route"} {
   # around the violations) left violations between new wires and SRAM pins
   # that no pass cleared: 7 on run dce2's database and 8 on run rel1's, where
   # routing their 6 nets again ended with the same 8. It had also stopped on
-  # a pin without access points (DRT-1231). Every wire was therefore removed
-  # in the func step, and the block is routed again on its guides, as the
-  # route stage did.
+  # a pin without access points (DRT-1231). Every wire is therefore removed
+  # and the block is routed again on its guides, as the route stage did.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "wires removed: $rerouted"
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   write_db $build/eco.odb
@@ -432,7 +473,7 @@ if {$step eq "route"} {
   }
   set file [open $build/eco_summary.txt w]
   puts $file [format "%-36s %d" "nets changed by the repair" $changed_nets]
-  puts $file [format "%-36s %d" "nets routed again, every wire" $removed_wires]
+  puts $file [format "%-36s %d" "nets routed again, every wire" $rerouted]
   puts $file [format "%-36s %d" "cells new, moved or resized" $changed_cells]
   puts $file [format "%-36s %d" "router violations" $violations]
   puts $file [format "%-36s %d" "nets left without wires" $open]
