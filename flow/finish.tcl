@@ -27,6 +27,19 @@ proc is_sequential {lib_cell} {
   return 0
 }
 
+# Cells on the paths, collected before any is swapped, since a swap leaves
+# the paths found before it unusable
+proc path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} { dict set cells [get_full_name $cell] 1 }
+    }
+  }
+  return [lmap name [dict keys $cells] { get_cells $name }]
+}
+
 proc restore {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
@@ -110,25 +123,40 @@ if {$step ne "all"} {
 # enable check gained 41 ps, where every gate of those paths was SLVT
 # already. Each one that breaks hold in either mode goes back. Hold buffers
 # and delay cells keep their flavour.
+# Hold ahead of the swaps
+# The eco stage repairs hold on estimated wires for the nets it changes, and
+# can leave a path a few ps short. Gates of such paths go from LVT or SLVT to
+# RVT, same outline and pins, where at least 20 ps of setup slack remains.
+set slowed {}
+for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
+  set count [llength $slowed]
+  foreach cell [path_cells [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0.0]] {
+    if {[is_sequential [get_lib_cells -of_objects $cell]]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] || [get_lib_cells -quiet */${stem}R] eq ""} continue
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    if {[llength $output] != 1 || [get_property $output slack_max] < 20.0} continue
+    replace_cell $cell [lindex [get_lib_cells */${stem}R] 0]
+    lappend slowed [list [get_full_name $cell] $master]
+  }
+  if {[llength $slowed] == $count} break
+}
+puts [format "hold ahead of the swaps: %d cells moved to RVT, hold %.1f ps" [llength $slowed] [worst_slack -min]]
+
 set swap_margin 5.0
 set hold_floor [expr {min(2.0, [worst_slack -min])}]
 set rounds {}
 set sequential [dict create]
 for {set round 0} {$round < 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]
   set swaps {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} continue
-      set master [get_property $cell ref_name]
-      if {[string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-      if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
-      to_slvt $cell
-      lappend swaps [list [get_full_name $cell] $master]
-      if {[is_sequential [get_lib_cells -of_objects $cell]]} { dict set sequential [get_full_name $cell] $master }
-    }
+  foreach cell [path_cells [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]] {
+    set master [get_property $cell ref_name]
+    if {[string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+    if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+    to_slvt $cell
+    lappend swaps [list [get_full_name $cell] $master]
+    if {[is_sequential [get_lib_cells -of_objects $cell]]} { dict set sequential [get_full_name $cell] $master }
   }
   if {[llength $swaps] == 0} break
   lappend rounds $swaps
