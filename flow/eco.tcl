@@ -333,27 +333,12 @@ if {$step eq "func"} {
   buffer_shift_clock_ports
   repair_design_with_test_pins
 
-  # A net that the setup repair touches loses its wire, and the global router
-  # routes it again among the wires that stay, which took long nets down to
-  # M2 and M3: on run rel3 one load of the 39-pin core reset net ahead of
-  # wire4091 was sized up, and the net's wire delay went from 53 to 119 ps,
-  # over the slew limit. Nets with over 50 um of wire, their drivers and loads
-  # are left to the finish stage's threshold swaps, which keep every wire.
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire getLength] < round(50 * $dbu)} continue
-    lappend held $net
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { lappend held $inst }
-    }
-  }
-  foreach object $held { $object setDoNotTouch 1 }
-  puts "nets and cells held for the setup repair: [llength $held]"
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-  foreach object $held { $object setDoNotTouch 0 }
+  # Setup is left to the finish stage's threshold swaps, which keep every
+  # wire. A net that a setup repair here touches loses its wire, and the
+  # global router routes it again among the wires that stay, which took long
+  # nets down to M2 and M3: on trial eco1 (run rel3's route) one load of the
+  # 39-pin core reset net ahead of wire4091 was sized up, and the net's wire
+  # delay went from 53 to 119 ps, over the slew limit.
 
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $route_hold_margin
