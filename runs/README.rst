@@ -72,6 +72,9 @@ rel3        route   not read  not read  not read  0        0 (DRT)   not read
 rel3        eco     -56.4 ps  -1.60 ns  +7.2 ps   0        0 (DRT)   not read
 rel3        final   -48.9 ps  -0.34 ns  +7.2 ps   0        not run   not read
 rel3        signoff -48.9 ps  -0.32 ns  +7.2 ps   0        0 (drc)   12,344 um2
+rel4        eco     -46.9 ps  -0.36 ns  +7.3 ps   0        0 (DRT)   not read
+rel4        final   +5.6 ps   0.0 ns    +3.5 ps   0        not run   not read
+rel4        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -114,4 +117,7 @@ folder from run rel2's repaired database at 8 threads. Run rel3 is ``make signof
 with the spares stage, restarted twice on its build folder after two stops in the project's own
 scripts (``signoff_rel3.rst``). Its rows up to the global route equal spares1's, and it ends at
 SIGNOFF FAIL with setup 48.9 ps short at SS and 18 pins over the slew limit. Its signoff hold figure
-is func at FF, and its report excerpts are in ``reports_rel3.rst``.
+is func at FF, and its report excerpts are in ``reports_rel3.rst``. Run rel4 is ``make signoff`` at 12 threads in a clone beside
+the locked limits, started twice (``signoff_rel4.rst``); its rows up to the detailed route equal
+rel3's and are not repeated, its eco row is the second start's, and its report excerpts are in
+``reports_rel4.rst``.

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run rel4: release attempt of 1.2, stopped once and resumed
-=========================================================
+==========================================================
 
 Run rel4 is ``make signoff NUM_THREADS=12`` in a fresh clone placed beside the locked limits, on an
 empty build folder. It repeats run rel3's stages up to the detailed route exactly, and it is the
@@ -9,7 +9,14 @@ the finish stage moves flops, clock gates and the cells of short paths between t
 without touching a wire. It stopped once in the finish stage and was started again on the same build
 folder, so it is not the single start that a release needs.
 
-@VERDICT@
+The run's own sign-off step, with ``--record``, gave the verdict below, with the lock check
+comparing the locked limits beside the clone, and ``signoff run signoff/dce.toml --release`` on the
+same build folder, at commit b283a53 (the record from this run), gave ``SIGNOFF PASS dce: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+::
+
+    SIGNOFF PASS dce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Starts and commits
 ==================
@@ -41,7 +48,62 @@ string, so every net and cell was held and the repair changed nothing. Commit 77
 repair, and its func step gave this run's placement and guides exactly (trial eco5: no cell and no
 net of 155,336 and 77,879 differ).
 
-@RESULTS@
+Closure
+=======
+
+The eco stage of the second start took 50 min. It changed 831 nets and 419 cells, all by the
+repair of slew and hold and the SRAM clock buffers, and routed the block again with no violation.
+Setup went from -39.5 to -46.9 ps at SS, and no pin was over the slew or capacitance limit. The
+finish stage met setup with 169 cells moved to SLVT in 7 rounds, 54 of them flops and clock gates,
+and one flop went back for hold. The stage took 389 s.
+
+::
+
+    hold ahead of the swaps: 0 cells moved to RVT, hold 7.3 ps
+    slew limit: 0 pins over, 0 drivers moved to SLVT
+    mbist hold 3.5 ps after the swaps, 3.5 ps with 0 flops and gates restored
+    shift hold 6.3 ps after the swaps, 6.3 ps with 0 flops and gates restored
+
+The table below compares the sign-off figures of run rel4 with those of run rel2 (release 1.1) and
+run rel3. Power is at the workload's sustained window, by group as sign-off reports it.
+
+================================= ================= ================= =================
+Figure                            rel2              rel3              rel4
+================================= ================= ================= =================
+Cell area                         12,136 um2        12,344 um2        12,343 um2
+Spare area                        none              220.8 um2 (1.82%) 220.8 um2 (1.82%)
+Power, total                      44.86 mW          44.93 mW          44.93 mW
+Power, SRAMs                      24.87 mW          24.87 mW          24.87 mW
+Power, clock                      6.82 mW           6.82 mW           6.83 mW
+Power, sequential                 9.96 mW           9.96 mW           9.98 mW
+Power, combinational              3.22 mW           3.28 mW           3.25 mW
+Leakage, all groups               2.88 mW           2.94 mW           2.92 mW
+Setup, func and mbist, SS         +4.2 ps           -48.9 ps          +5.6 ps
+Setup, func and mbist, TT / FF    +104.7 / +153.5   +108.5 / +160.4   +100.5 / +142.9
+Setup, shift, SS                  +1,440 ps         +1,427 ps         +1,429 ps
+Hold, func and mbist, SS / FF     +16.2 / +7.9 ps   +21.5 / +7.2 ps   +9.7 / +3.5 ps
+Hold, shift, SS / FF              +21.9 / +7.8 ps   +17.5 / +8.0 ps   +9.7 / +3.5 ps
+IR drop, VDD / VSS                1.57% / 1.78%     1.57% / 1.78%     1.57% / 1.78%
+Shift IR drop, VDD / VSS          0.55% / 0.57%     0.55% / 0.57%     0.55% / 0.57%
+Signal slew over the limit        none              18 pins           none
+SLVT share of cells               2.88%             3.27%             3.15%
+Hold buffers, share of area       3.21%             3.14%             3.14%
+Group means, spread               13.6 ps           12.3 ps           10.6 ps
+Utilization, final                not measured      67.23% / 68.15%   67.23% / 68.15%
+================================= ================= ================= =================
+
+Utilization is without and with the spares. The group means are 520.5 to 531.1 ps. The spare check
+passed with the largest distance to a complete group at 21.37 um. The model check compared every
+interface's earliest and latest pin at SS, FF and TT within 2.9 ps of flat timing. The scan shift
+simulation, the four-state simulation (20 control outputs known), ``make script-cases`` and ``make
+views-cases`` passed. The SRAM clock pins lead their collars by 19.4 to 38.6 ps. The report
+excerpts are in ``reports_rel4.rst``.
+
+After the run, ``make picture`` in the clone began to rebuild the eco stage, because the clone's
+``flow/eco.tcl`` was then 77ec4c4's. It was stopped after 10 min, when it had written the eco
+stage's intermediate files ``eco_before.spef``, ``eco_shift.odb`` and the before-repair figures
+again. The stage's outputs and the final database are older than that and were not touched, and
+the picture was drawn from ``final.def`` by ``scripts/layout_picture.py`` directly.
 
 Trials behind the changes
 =========================
@@ -75,5 +137,9 @@ Flops that feed SRAM inputs lost hold by SLVT (the SRAMs need 50 ps), and go bac
 Not done
 ========
 
-The eco stage still routes every net again, and the incremental route of the changed nets was not
-tried again in this session.
+Run rel4 was started twice, so release 1.2 is not made from it. A single start of ``make signoff``
+on the current commit is expected to repeat it, since every stage up to the detailed route repeated
+run rel3's and the eco stage's func step repeated this run's (trial eco5), but that has not been
+run. Hold has 3.5 ps of margin at FF, less than rel2's 7.8 ps, because the finish stage allows hold
+down to 2 ps. The eco stage still routes every net again, and the incremental route of the changed
+nets was not tried again.

@@ -6,9 +6,9 @@ against a table of 128 windows, cuts them into burst descriptors for the host DM
 transmit fabrics, tracks every command until its completion returns and posts message events back to
 the handlers. It is one flat ASAP7 block at 1.0 GHz with 14 SRAMs, implemented as level `dce`.
 
-![Unit map of the routed block, run rel3](runs/layout.png)
+![Unit map of the routed block, run rel4](runs/layout.png)
 
-The picture is the routed database of run rel3, with the standard cells coloured by unit and a
+The picture is the routed database of run rel4, with the standard cells coloured by unit and a
 white square at the centre of each of the 153 spare groups (`make picture`). Commands enter the
 lanes under the eight queue SRAMs on the north edge, pass the arbiter and window stage in the middle
 band and the splitter between the window SRAM pair, and leave through the two egress units on the
@@ -19,15 +19,18 @@ The block carries spare cells for metal-only fixes, since four copies of it go o
 groups of 12 RVT cells (two inverters, two NAND2, two NOR2, a buffer, an AOI22, an OAI22, an XOR2, a
 scan flop and the tie cell that holds every input), fixed and dont_touch, placed by the spares stage
 after placement repair and ahead of the clock tree. They take 220.8 um2, 1.82% of the logic cell
-area of run rel3, and no cell of that run lies more than 21.4 um (Manhattan) from the centre of a
+area of runs rel3 and rel4, and no cell of those runs lies more than 21.4 um (Manhattan) from the centre of a
 complete group, against a limit of 30 um (`scripts/check_spares.tcl`). The specification's floorplan
 section gives the groups, their regions and the rule by which a fix uses them.
 
-Run rel3 (`runs/signoff_rel3.rst`), the first `make signoff` with the spares, is not signed off: it
-misses setup at SS by 48.9 ps on 22 paths from the registered core reset to the SRAM collars, and
-the 320 ps slew limit on 18 pins, so its sign-off run gave `SIGNOFF FAIL` (26 passed; failed:
-slack, electrical, record). The misses stand in `signoff/pending`, and release 1.2 has not been
-made. The signed-off design is still release 1.1, described below, whose files have no spares.
+Run rel4 (`runs/signoff_rel4.rst`) is `make signoff` with the spares and the present eco and finish
+stages, in a fresh clone beside the locked limits. It gives `SIGNOFF PASS dce: 28 passed` (lock
+included), and `signoff run signoff/dce.toml --release` on its build folder at commit b283a53 gave
+`SIGNOFF PASS dce: 29 passed`. It stopped once in the finish stage, on hold after an earlier eco
+stage, and was started again on the same build folder, so it is not the single start that release
+1.2 needs, and release 1.2 has not been made. `signoff/pending` is empty. The signed-off release is
+still 1.1, described below, whose files have no spares. Run rel3, the first run with the spares,
+missed setup by 48.9 ps and the slew limit on 18 pins (`runs/signoff_rel3.rst`).
 
 Run rel2 is one `make signoff` from an empty build folder, run to its end: every stage to the GDS,
 the eco stage included, every hand-off view with its model check, the project's own scripts with
@@ -85,20 +88,22 @@ rel1's.
 | Reset, four-state | no control output unknown | pass, 20 outputs | rel2, 646f547, `scripts/four_state.py` |
 | Timing models | within 5 ps of flat timing | `cmd_data[0]`, `cmd_ready[0]` and the clock insertion within 1.3 ps at SS, FF and TT, the port figures on the pessimistic side | rel2, 646f547, `flow/views_model_check.tcl` |
 
-Run rel3 (commits 4f9c947 to d117b25, with the spares) measured the figures below where they
-differ from rel2's or are new; `runs/signoff_rel3.rst` compares every sign-off figure of the two runs.
+Run rel4 (with the spares; stages to the route at 8bbe5ba, eco at fb23544, finish at b3f2ef4,
+sign-off at fa43e5a) measured the figures below where they differ from rel2's or are new;
+`runs/signoff_rel4.rst` compares every sign-off figure with rel2's and rel3's, and the report
+excerpts are in `runs/reports_rel4.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 1.0 ns at SS with 5% OCV | -48.9 ps WNS at SS in func and mbist, 22 endpoints (miss, pending) | rel3, d117b25, sign-off |
-| Core clock, hold | 0 at SS and FF, every mode | +7.2 ps worst (func at FF) | rel3, d117b25, sign-off |
-| Signal slew | 320 ps at SS | 18 pins over, worst 368.2 ps (miss, pending) | rel3, d117b25, sign-off |
-| Spare groups | about 2% of cell area (1.5 to 3%), every cell within 30 um of a complete group | 153 groups, 220.8 um2, 1.82%; largest distance 21.4 um | rel3, d117b25, `scripts/check_spares.tcl` |
-| Utilization, final | reported with and without spares | 67.23% without spares, 68.15% with | rel3, d117b25, `scripts/check_spares.tcl` |
-| Functional IR drop | 2.4% at peak | VDD 1.57%, VSS 1.78% at 44.9 mW (estimate) | rel3, d117b25, sign-off |
-| SLVT share, hold buffers | at most 32%, under 8% | 3.27%, 3.14% (spares not counted) | rel3, d117b25, `scripts/cell_shares.tcl` |
-| Group trees | means within 20 ps | 521.3 to 533.6 ps, 12.3 ps apart | rel3, d117b25, `scripts/clock_groups.tcl` |
-| Timing models | within 5 ps of flat timing | every compared figure within 3.0 ps; the earliest and latest pin of each interface at SS, FF and TT, `rst_n`, `presetn` and `scan_in[3]` not compared | rel3, d117b25, `flow/views_model_check.tcl` |
+| Core clock, setup | 1.0 ns at SS with 5% OCV | +5.6 ps WNS at SS in func and mbist, +1,429 ps in shift | rel4, fa43e5a, sign-off |
+| Core clock, hold | 0 at SS and FF, every mode | +3.5 ps worst (FF, every mode), +9.7 ps at SS | rel4, fa43e5a, sign-off |
+| Signal slew and capacitance | 320 ps at SS | no violation, worst 269.6 ps | rel4, fa43e5a, sign-off |
+| Spare groups | about 2% of cell area (1.5 to 3%), every cell within 30 um of a complete group | 153 groups, 220.8 um2, 1.82%; largest distance 21.4 um | rel4, fa43e5a, `scripts/check_spares.tcl` |
+| Utilization, final | reported with and without spares | 67.23% without spares, 68.15% with | rel4, fa43e5a, `scripts/check_spares.tcl` |
+| Functional IR drop | 2.4% at peak | VDD 1.57%, VSS 1.78% at 44.93 mW (estimate) | rel4, fa43e5a, sign-off |
+| SLVT share, hold buffers | at most 32%, under 8% | 3.15%, 3.14% (spares not counted) | rel4, fa43e5a, `scripts/cell_shares.tcl` |
+| Group trees | means within 20 ps | 520.5 to 531.1 ps, 10.6 ps apart | rel4, fa43e5a, `scripts/clock_groups.tcl` |
+| Timing models | within 5 ps of flat timing | every compared figure within 2.9 ps; the earliest and latest pin of each interface at SS, FF and TT, `rst_n`, `presetn` and `scan_in[3]` not compared | rel4, fa43e5a, `flow/views_model_check.tcl` |
 
 The cell count is an estimate in the plan: about 50,000 cells was the planned size, and the measured
 one at `TRACKER_ENTRIES` = 6 is 60,359 after synthesis. No legal setting comes nearer, and 6 is the
@@ -113,23 +118,18 @@ and the flow from synthesis to GDS: the frozen outline, placement, scan stitchin
 on an estimate calibrated against extraction, the group clock trees with their leaf nets clear of
 the SRAMs and the port registers balanced, hold repair in func and shift, a resistance-aware global
 route with its repair, detailed routing, the eco stage on extracted parasitics (group tree trim,
-setup and hold repair in func and shift, a full reroute on the guides), SLVT swaps in the finish
-stage, the final views, the GDS and the hand-off views (`make views`). `make script-cases` shows
+slew and hold repair in func, setup and hold repair in shift, a full reroute on the guides),
+threshold swaps in the finish stage, the final views, the GDS and the hand-off views (`make views`). `make script-cases` shows
 each of the project's own scripts failing on a bad input, and `make excerpts` writes the report
 excerpts after its broken copy is rejected. `make ci` passes.
 
-Open: release 1.2. With the spares stage, run rel3 misses setup at SS by 48.9 ps and the slew
-limit on 18 pins after the eco stage, which started from -39.5 ps and ended at -56.4 ps after its
-full reroute, where rel2's ended at -0.8 ps (`runs/signoff_rel3.rst`). The eco stage still routes
-every net again (28 min on rel3): routing only the changed nets was traced on rel2's database to a
-DRT-1231 stop on an old wire cut by a routing window's edge and to the crowded escape strips of the
-SRAM pins, and neither incremental route converged (`runs/eco_rel2.rst`). The spares stage of
-rel3 named each tie net as its tie cell, which Icarus refused; rel3's final database was renamed by
-`scripts/rename_spare_ties.tcl`, and the stage names them `<group>_tie_low` from commit f689aa0,
-which no run has yet used, and the finish stage writes its views through the same procedure as that
-script (`write_final_views` in `flow/config.tcl`), also not yet run in a flow. The finish stage now lists `eco_after.spef` as an input, knows
-sequential cells by their Liberty setup checks, aims its SLVT swaps at 5 ps and undoes a round that
-breaks hold.
+Open: release 1.2, which needs one start of `make signoff` on the present commit. Run rel4 passes
+sign-off but was started twice. Its eco stage now makes no setup repair, since a net that the
+repair touched lost its wire and was routed again among the wires that stayed, low in the stack,
+and the finish stage takes setup with threshold swaps that keep every wire, flops and clock gates
+included, each undone where it takes hold below 2 ps in any mode. The eco stage still routes every
+net again (`runs/eco_rel2.rst`). The finish stage's child sessions time hold in the BIST and shift
+modes after its swaps.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
@@ -137,7 +137,7 @@ crossing from the last register of chain 2 (`apb_rdata[28]`) to `scan_out[2]` is
 reason and not verified. The network SRAM pair leads its collar registers by only 3.4 and 8.4 ps.
 The placement estimate was calibrated on run dce2's extraction and reads pessimistic by about
 30 ps on the later runs, but on rel3 the eco stage's repair read its worst path 42 ps kinder than
-extraction after the reroute. Setup at SS has 4.2 ps of margin on release 1.1 and hold at FF 7.8 ps.
+extraction after the reroute. Setup at SS has 4.2 ps of margin on release 1.1 and hold at FF 7.8 ps; on run rel4 they are 5.6 and 3.5 ps.
 The model check does not compare `rst_n`, `presetn` and `scan_in[3]`, whose max-delay bounds the
 models cannot carry (`doc/integration.rst`). The region of a spare group is read from its name, and
 the check does not test it against the group's place.
