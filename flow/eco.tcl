@@ -397,11 +397,9 @@ if {$step eq "func"} {
     incr rerouted
   }
   puts "nets routed again: $rerouted"
-  # Layer assignment is resistance-aware, as in the global route stage. Without
-  # it the changed nets of run rel3 went down the stack (on M2 from 1,150 um of
-  # wire to 2,311 um, on M7 from 610 um to 48 um): the 38-load core reset
-  # net behind wire4091 went from 53 to 119 ps of wire delay, and the repair's
-  # -14.5 ps became -56.4 ps after the route.
+  # Layer assignment is resistance-aware, as in the global route stage. It does
+  # not keep a changed net high: on trial eco1 the changed nets still had twice
+  # their former wire on M2 (2,256 um against 1,150 um).
   global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/congestion_eco.rpt
 
   set moved_guides 0
