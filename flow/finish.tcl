@@ -40,6 +40,15 @@ proc path_cells {paths} {
   return [lmap name [dict keys $cells] { get_cells $name }]
 }
 
+# The SLVT twin of a cell that may move there, or nothing. Hold buffers and
+# delay cells keep their flavour.
+proc slvt_twin {cell} {
+  set master [get_property $cell ref_name]
+  if {[string match hold* [get_full_name $cell]] || [string match HB* $master]} return
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} return
+  return [lindex [get_lib_cells -quiet */${stem}SL] 0]
+}
+
 proc restore {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
@@ -53,8 +62,8 @@ proc is_clock_gate {lib_cell} {
 }
 
 proc to_slvt {cell} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} return
-  replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+  set twin [slvt_twin $cell]
+  if {$twin ne ""} { replace_cell $cell $twin }
 }
 
 # A flop that went to SLVT and starts or ends a path below the hold floor
@@ -112,18 +121,8 @@ if {$step ne "all"} {
 }
 
 # ----------------------------------------------------------------------------
-# Threshold voltage swaps
-# ----------------------------------------------------------------------------
-# The eco stage can leave a path a few ps short at SS. Its cells move to
-# SLVT, whose cells have the same outline and pins, so no wire changes and
-# the eco stage's extraction still holds. A round of swaps that breaks hold
-# is undone, last round first.
-# Flops and clock gates on those paths go to SLVT too. On run rel3 the core
-# reset register took 39 ps off its tree's paths, and the DMA skid gate's
-# enable check gained 41 ps, where every gate of those paths was SLVT
-# already. Each one that breaks hold in either mode goes back. Hold buffers
-# and delay cells keep their flavour.
 # Hold ahead of the swaps
+# ----------------------------------------------------------------------------
 # The eco stage repairs hold on estimated wires for the nets it changes, and
 # can leave a path a few ps short. Gates of such paths go from LVT or SLVT to
 # RVT, same outline and pins, where at least 20 ps of setup slack remains.
@@ -143,6 +142,17 @@ for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
 }
 puts [format "hold ahead of the swaps: %d cells moved to RVT, hold %.1f ps" [llength $slowed] [worst_slack -min]]
 
+# ----------------------------------------------------------------------------
+# Threshold voltage swaps
+# ----------------------------------------------------------------------------
+# The eco stage leaves setup to this stage (run rel4: -46.9 ps at SS). The
+# cells of short paths move to SLVT, whose cells have the same outline and
+# pins, so no wire changes and the eco stage's extraction still holds. A
+# round of swaps that breaks hold is undone, last round first.
+# Flops and clock gates on those paths go to SLVT too. On run rel3 the core
+# reset register took 39 ps off its tree's paths, and the DMA skid gate's
+# enable check gained 41 ps, where every gate of those paths was SLVT
+# already. Each one that takes hold below the floor in any mode goes back.
 set swap_margin 5.0
 set hold_floor [expr {min(2.0, [worst_slack -min])}]
 set rounds {}
@@ -151,9 +161,7 @@ for {set round 0} {$round < 10} {incr round} {
   set swaps {}
   foreach cell [path_cells [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $swap_margin]] {
     set master [get_property $cell ref_name]
-    if {[string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-    if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+    if {[slvt_twin $cell] eq ""} continue
     to_slvt $cell
     lappend swaps [list [get_full_name $cell] $master]
     if {[is_sequential [get_lib_cells -of_objects $cell]]} { dict set sequential [get_full_name $cell] $master }
@@ -180,8 +188,7 @@ foreach line [split [read $file] "\n"] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[is_sequential [get_lib_cells -of_objects $cell]] || [string match hold* [get_full_name $cell]] || [string match HB* $master]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [get_lib_cells -quiet */${stem}SL] eq ""} continue
+    if {[is_sequential [get_lib_cells -of_objects $cell]] || [slvt_twin $cell] eq ""} continue
     to_slvt $cell
     lappend swaps [list [get_full_name $cell] $master]
   }

@@ -117,7 +117,7 @@ Trial      Stage and input                       Result
 eco1       eco, rel3's route, 8bbe5ba            -39.5 ps before, -43.4 ps after; 13 pins of one net over the slew limit (369.2 ps)
 fin1       finish, rel3's eco database           -56.4 ps to +8.4 ps, hold +3.0 ps in func, mbist and shift
 fin2       finish, eco1's database               -43.4 ps to +5.6 ps, hold +2.6 ps; the 13 slew pins stay
-eco2, eco3 eco func step, every wire removed     the core reset net's guides on M5 to M7 again; 46,904 other nets get new guides
+eco2, eco3 eco func step, every wire removed     the core reset net's guides mostly on M5 to M7 again; 46,904 other nets get new guides
 fin3       finish, rel4's first eco database     hold -8.0 to -3.0 ps by 26 cells to RVT, then the stop above
 eco5       eco func step, 77ec4c4                placement and guides equal to run rel4's
 ========== ===================================== ============================================================

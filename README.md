@@ -127,7 +127,8 @@ Open: release 1.2, which needs one start of `make signoff` on the present commit
 sign-off but was started twice. Its eco stage now makes no setup repair, since a net that the
 repair touched lost its wire and was routed again among the wires that stayed, low in the stack,
 and the finish stage takes setup with threshold swaps that keep every wire, flops and clock gates
-included, each undone where it takes hold below 2 ps in any mode. The eco stage still routes every
+included, each undone where it takes hold in any mode below 2 ps, or below the hold before the
+swaps where that is lower. The eco stage still routes every
 net again (`runs/eco_rel2.rst`). The finish stage's child sessions time hold in the BIST and shift
 modes after its swaps.
 
