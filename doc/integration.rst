@@ -11,8 +11,8 @@ the north long edge, the host DMA and network transmit fabrics on the south long
 test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
 BIST.
 
-The block is signed off at level ``dce`` (run rel2, release 1.1, SIGNOFF PASS). Figures marked run
-rel2 come from that run and its whole sign-off run.
+The block is signed off at level ``dce`` (release 1.2, run rel5, SIGNOFF PASS). Figures marked run
+rel5 come from that run and its whole sign-off run; figures marked run rel2 are release 1.1's.
 
 2. Views
 ========
@@ -44,8 +44,9 @@ tables, so the chip must not derate ``dce`` again. Each model is checked against
 same database at every corner (``model_check.rpt``, tolerance 5 ps). On each interface (north, south,
 APB and scan) the check takes the inputs with the smallest and the largest setup and hold
 requirement and the outputs with the smallest and the largest latest and earliest arrival, and it
-compares the clock insertion delays. On run rel3 every compared figure was within 3.0 ps, and on run
-rel2's database, with the view scripts run again in a scratch folder, within 3.5 ps.
+compares the clock insertion delays. On run rel5 every compared figure was within 2.9 ps, on run
+rel3 within 3.0 ps, and on run rel2's database, with the view scripts run again in a scratch folder,
+within 3.5 ps.
 ``rst_n``, ``presetn`` and ``scan_in[3]`` are not compared. Their worst paths are bounded by
 ``set_max_delay -ignore_clock_latency``, and ``write_timing_model`` folds the capture clock's
 insertion delay into their setup arcs, so the models accept them later than the block does by about
@@ -57,7 +58,7 @@ netlist as clock references, so it serves flat timing of the chip with the netli
 the models.
 
 The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
-files carry the same parasitics (112.0 pF of wire capacitance at every corner, run rel2).
+files carry the same parasitics (111.4 pF of wire capacitance at every corner, run rel5).
 
 ======== ======== ============ ========================================================
 Corner   Supply   Temperature  Libraries
@@ -76,8 +77,8 @@ models is an estimate. The SRAM views ask 50 ps of setup and hold on every input
 =======
 
 The pins are placed by edge as the table below shows. North and south pins are on M5 and west pins
-on M4. The spans are the pin centres along the edge in run rel2, measured from the lower left
-corner of the die.
+on M4. The spans are the pin centres along the edge in run rel5, measured from the lower left
+corner of the die; they are the same as run rel2's.
 
 ======= ============================================================== ===== ====================
 Edge    Pins                                                           Layer Span (um)
@@ -133,31 +134,31 @@ Clock                           Period                       Waveform (ns)      
 =============================== ============================ ===================== ===========
 
 The mean clock arrival at the block's registers, measured from the clock pin, is given in the table
-below (run rel2, sign-off on extracted parasitics).
+below (run rel5, sign-off on extracted parasitics).
 
 ============== ======== ======== ========
 Clock          SS       TT       FF
 ============== ======== ======== ========
-``clk``        483 ps   334 ps   250 ps
-``pclk``       236 ps   160 ps   118 ps
-``scan_clk0``  439 ps   309 ps   237 ps
-``scan_clk1``  491 ps   349 ps   270 ps
-``scan_clk2``  512 ps   363 ps   279 ps
-``scan_clk3``  520 ps   363 ps   275 ps
+``clk``        487 ps   337 ps   253 ps
+``pclk``       229 ps   157 ps   116 ps
+``scan_clk0``  438 ps   308 ps   236 ps
+``scan_clk1``  495 ps   352 ps   272 ps
+``scan_clk2``  507 ps   361 ps   279 ps
+``scan_clk3``  536 ps   377 ps   289 ps
 ============== ======== ======== ========
 
 The chip must balance the registers that face the block (handler cores and fabric ports) to the
-block's mean register arrival, which is the ``clk`` pin plus about 480 ps at SS, and not to the pin.
-Balanced to the pin, the block's outputs would lose about 480 ps of setup and its inputs about
-480 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
-section 3 hold at every port, and run rel2 meets it. ``clk`` feeds four group trees through their
+block's mean register arrival, which is the ``clk`` pin plus about 490 ps at SS, and not to the pin.
+Balanced to the pin, the block's outputs would lose about 490 ps of setup and its inputs about
+490 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
+section 3 hold at every port, and run rel5 meets it. ``clk`` feeds four group trees through their
 clock muxes beside the pin, and the eco stage trims the group roots after routing. Their means are
-within 20 ps (517.3 to 530.9 ps at SS with the 5% late derate, 13.6 ps apart, run rel2).
+within 20 ps (520.5 to 531.1 ps at SS with the 5% late derate, 10.6 ps apart, run rel5).
 
 The shift waveforms are given in the table below. The four shift clocks must reach the pins of every
 copy at 100 MHz with their offsets of 2.5 ns kept, because the package and grid are sized for one
-group's edge at a time and not for a full-chip shift edge. The group trees add 439 to 520 ps at SS
-(run rel2), so every edge still falls inside its own slot at the registers. Where copies share
+group's edge at a time and not for a full-chip shift edge. The group trees add 438 to 536 ps at SS
+(run rel5), so every edge still falls inside its own slot at the registers. Where copies share
 shift clocks, the chip staggers the copies so that its own shift IR limit holds.
 
 ======== ========== ========== =============
@@ -204,7 +205,7 @@ The grid is fed from a bump array on a 50 um grid centred on the die, in two row
 height plus and minus 25 um. VDD and VSS alternate in a checkerboard, with a 16 um pad each. M8 and
 M9 carry the grid from the bumps to the M7 mesh, and the supply pins are full-height M9 straps
 1.6 um wide at a 10 um pitch for each net. The IR sources are the M9 points under each pad. The
-pad centres are given in the table below in um from the lower left corner of the die (run rel2).
+pad centres are given in the table below in um from the lower left corner of the die (run rel5).
 
 ========= ========= ========= ========= ========= ========= =========
 Row       x 32.248  x 82.248  x 132.248 x 182.248 x 232.248 x 282.248
@@ -223,15 +224,15 @@ at 1.5 mW and each single-port SRAM at 2.5 mW. The SRAM figures are estimates.
 
 The measured figures are given in the table below. The supplies are ideal at the sources, ten
 points along each M9 strap of the pad's net under each pad, and the drop is taken against 0.63 V
-at SS. Run rel2 was read over the workload's sustained section at peak load, and its shift figure
+at SS. Run rel5 was read over the workload's sustained section at peak load, and its shift figure
 with the same sources.
 
 =================== ========== ================ ============================================
 Figure              VDD        VSS              Note
 =================== ========== ================ ============================================
-functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel2)
+functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel5)
 shift IR drop       0.55%      0.57%            limit 3%, group 3 with 2,059 of 4,117 scan
-                                                cells toggling, 10.4 mA (run rel2)
+                                                cells toggling, 10.4 mA (run rel5)
 =================== ========== ================ ============================================
 
 The block's 44.9 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
@@ -243,7 +244,7 @@ power figure and the functional IR drop are estimates.
 Every functional flop is a scan flop, and the flops form 16 chains in four groups. Chain ``c`` runs
 from ``scan_in[c]`` to ``scan_out[c]`` in group ``c/4`` and shifts on ``scan_clk[c/4]``. No chain
 leaves its group, and the four reset synchronizer flops are off the chains. In ``test_mode`` the
-pclk domain runs on ``scan_clk0``. The chains are given in the table below (run rel2).
+pclk domain runs on ``scan_clk0``. The chains are given in the table below (run rel5, the same as run rel2's).
 
 ====== ========== ============== ============== =============
 Group  Chains     Clock          Length         Chained flops

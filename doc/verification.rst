@@ -63,12 +63,13 @@ afterwards.
 4. Results
 ==========
 
-The figures of the latest whole sign-off run (run rel2, commit 646f547, SIGNOFF PASS) are given in
+The figures of the latest whole sign-off run (run rel5, commit cdbb001, release 1.2, SIGNOFF PASS;
+every figure below equals release 1.1's, run rel2) are given in
 the table below. The bench, mutant and coverage figures are sign-off's, on the RTL, and the netlist runs pass
 on both netlists.
 
 =================================== ==========================================================
-Figure                              Run rel2
+Figure                              Run rel5
 =================================== ==========================================================
 Bench runs, RTL                     17 of 17 items pass
 Gate-level runs, both netlists      18 of 18 items pass, BIST signatures included

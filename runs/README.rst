@@ -75,6 +75,9 @@ rel3        signoff -48.9 ps  -0.32 ns  +7.2 ps   0        0 (drc)   12,344 um2
 rel4        eco     -46.9 ps  -0.36 ns  +7.3 ps   0        0 (DRT)   not read
 rel4        final   +5.6 ps   0.0 ns    +3.5 ps   0        not run   not read
 rel4        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
+rel5        eco     -46.9 ps  -0.36 ns  +7.3 ps   0        0 (DRT)   not read
+rel5        final   +5.6 ps   0.0 ns    +3.5 ps   0        not run   not read
+rel5        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -119,5 +122,8 @@ scripts (``signoff_rel3.rst``). Its rows up to the global route equal spares1's,
 SIGNOFF FAIL with setup 48.9 ps short at SS and 18 pins over the slew limit. Its signoff hold figure
 is func at FF, and its report excerpts are in ``reports_rel3.rst``. Run rel4 is ``make signoff`` at 12 threads in a clone beside
 the locked limits, started twice (``signoff_rel4.rst``); its rows up to the detailed route equal
-rel3's and are not repeated, its eco row is the second start's, and its report excerpts are in
-``reports_rel4.rst``.
+rel3's and are not repeated, and its eco row is the second start's. Run rel5 is ``make signoff`` at 12 threads started once in a fresh clone of cdbb001
+beside the locked limits, on an empty build folder, and run to its end (release 1.2,
+``signoff_rel5.rst``). Every stage report of it equals rel4's (the eco stage's apart from its
+time), so its rows up to the detailed route are not repeated. Its report excerpts are in ``reports_rel5.rst`` and equal rel4's apart from the run's
+name and commit.

@@ -97,7 +97,8 @@ passed with the largest distance to a complete group at 21.37 um. The model chec
 interface's earliest and latest pin at SS, FF and TT within 2.9 ps of flat timing. The scan shift
 simulation, the four-state simulation (20 control outputs known), ``make script-cases`` and ``make
 views-cases`` passed. The SRAM clock pins lead their collars by 19.4 to 38.6 ps. The report
-excerpts are in ``reports_rel4.rst``.
+excerpts equal run rel5's in ``reports_rel5.rst`` apart from the run's name and commit, and
+that file replaces the one written from this run.
 
 After the run, ``make picture`` in the clone began to rebuild the eco stage, because the clone's
 ``flow/eco.tcl`` was then 77ec4c4's. It was stopped after 10 min, when it had written the eco
