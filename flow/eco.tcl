@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] config.tcl]
 set script [file normalize [info script]]
 set step   [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 set modes  {func shift}
-if {$step ni {all extract shift func route after}} { error "unknown eco step $step" }
+if {$step ni {all extract shift func unwire route after}} { error "unknown eco step $step" }
 
 proc open_design {odb} {
   read_db $odb
@@ -125,13 +125,32 @@ proc guide_boxes {net} {
 # Steps
 # ----------------------------------------------------------------------------
 if {$step eq "all"} {
-  set threads [ord::thread_count]
   set started [clock seconds]
-  foreach child {extract shift func route after} {
+  proc run_step {child} {
     puts "eco step $child"
     set ::env(ECO_STEP) $child
-    exec openroad -exit -no_init -threads $threads -log $build/eco_$child.log $script >@ stdout 2>@ stderr
+    exec openroad -exit -no_init -threads [ord::thread_count] -log $::build/eco_$child.log $::script >@ stdout 2>@ stderr
   }
+  foreach child {extract shift func} { run_step $child }
+
+  # The router can stop on a pin without access points whose net the repair
+  # did not touch, where the net's old wire ends on a routing window's edge
+  # across the pin (run rel2's database, runs/eco_rel2.rst). That net loses
+  # its wire and the route is started again, up to three times.
+  set unwired {}
+  for {set attempt 1} {[catch {run_step route} message]} {incr attempt} {
+    set file [open $build/eco_route.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {[llength $pins] == 0 || $attempt > 3} { error "eco route step failed: $message" }
+    # The log names the pin as odb does, with the brackets of bus bits escaped.
+    set pin [lindex $pins 1]
+    lappend unwired $pin
+    set ::env(ECO_UNWIRE) $pin
+    run_step unwire
+    unset ::env(ECO_UNWIRE)
+  }
+  run_step after
   unset ::env(ECO_STEP)
 
   # Report
@@ -154,6 +173,7 @@ if {$step eq "all"} {
   }
   puts $report ""
   puts $report [join [lines eco_summary.txt] "\n"]
+  puts $report [format "%-36s %s" "pins without access, nets unwired" [expr {$unwired eq "" ? "none" : [join $unwired ", "]}]]
   foreach mode $modes {
     foreach stage {before after} {
       set violators [join [lines eco_${mode}_${stage}_drv.txt] "\n"]
@@ -420,7 +440,20 @@ if {$step eq "func"} {
   write_db $build/eco_placed.odb
 }
 
-# Detailed route of the whole block on its guides
+# The net of a pin without access points loses its wire.
+if {$step eq "unwire"} {
+  open_design $build/eco_placed.odb
+  set pin  $::env(ECO_UNWIRE)
+  set term [[ord::get_db_block] findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL" || [[$term getNet] getWire] eq "NULL"} {
+    error "pin $pin has no routed net to unwire"
+  }
+  puts "wire removed from [[$term getNet] getName], the net of $pin"
+  odb::dbWire_destroy [[$term getNet] getWire]
+  write_db $build/eco_placed.odb
+}
+
+# Detailed route of the changed nets
 if {$step eq "route"} {
   open_design $build/eco_placed.odb
   source $build/eco_counts.tcl
@@ -430,33 +463,45 @@ if {$step eq "route"} {
   # ----------------------------------------------------------------------------
   # Route and checkpoint
   # ----------------------------------------------------------------------------
-  # Routing only the changed nets (first pass in rip-up mode 3, later passes
-  # around the violations) left violations between new wires and SRAM pins
-  # that no pass cleared: 7 on run dce2's database and 8 on run rel1's, where
-  # routing their 6 nets again ended with the same 8. It had also stopped on
-  # a pin without access points (DRT-1231). Every wire is therefore removed
-  # and the block is routed again on its guides, as the route stage did.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  # The func step left the changed nets without wires and every other wire in
+  # place. The router's first pass routes the nets without wires and keeps the
+  # others, and its later passes work in windows around the violations, where
+  # they may route a neighbour's wire again. Each wire is compared before and
+  # after by its entry count and length, which counts the nets that the router
+  # routed again beside the changed ones. On trial inc3 (run rel5's database)
+  # the route ended with no violation after six passes in 12.9 min, where
+  # routing every net again had taken 35.6 min, and routed 37 other nets again
+  # by this count; a compare that also took each wire's path length found 40,
+  # so the count is a lower bound.
+  proc wire_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+      set wire [$net getWire]
+      dict set signatures [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire count] [$wire length]"}]
     }
+    return $signatures
   }
-  puts "wires removed: $rerouted"
+  set before [wire_signatures]
+  set unrouted [llength [lsearch -all [dict values $before] none]]
+  puts "nets without wires before the route: $unrouted"
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   write_db $build/eco.odb
 
+  set after [wire_signatures]
+  set neighbours 0
+  dict for {name signature} $before {
+    if {$signature ne "none" && [dict exists $after $name] && [dict get $after $name] ne $signature} { incr neighbours }
+  }
   set open 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
   }
   set file [open $build/eco_summary.txt w]
   puts $file [format "%-36s %d" "nets changed by the repair" $changed_nets]
-  puts $file [format "%-36s %d" "nets routed again, every wire" $rerouted]
+  puts $file [format "%-36s %d" "nets without wires at the route" $unrouted]
+  puts $file [format "%-36s %d" "other nets routed again" $neighbours]
   puts $file [format "%-36s %d" "cells new, moved or resized" $changed_cells]
   puts $file [format "%-36s %d" "router violations" $violations]
   puts $file [format "%-36s %d" "nets left without wires" $open]

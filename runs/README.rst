@@ -78,6 +78,8 @@ rel4        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
 rel5        eco     -46.9 ps  -0.36 ns  +7.3 ps   0        0 (DRT)   not read
 rel5        final   +5.6 ps   0.0 ns    +3.5 ps   0        not run   not read
 rel5        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
+eco6        eco     -33.4 ps  -0.43 ns  +8.4 ps   0        0 (DRT)   not read
+eco6        final   0.0 ps    0.0 ns    +3.6 ps   0        not run   not read
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -126,4 +128,6 @@ rel3's and are not repeated, and its eco row is the second start's. Run rel5 is 
 beside the locked limits, on an empty build folder, and run to its end (release 1.2,
 ``signoff_rel5.rst``). Every stage report of it equals rel4's (the eco stage's apart from its
 time), so its rows up to the detailed route are not repeated. Its report excerpts are in ``reports_rel5.rst`` and equal rel4's apart from the run's
-name and commit.
+name and commit. Run eco6 is the eco stage that keeps every unchanged wire and routes the changed
+nets, then the finish stage, in a scratch folder on rel5's routed database (``eco_rel5.rst``); its
+final row is the finish stage's report, where 0.0 ps means no setup violation.

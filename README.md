@@ -35,8 +35,10 @@ comparing the locked limits. The record it wrote equals `runs/signoff.csv` of cd
 `signoff run signoff/dce.toml --release` on its build folder at cdbb001 gave `SIGNOFF PASS dce: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its record check passing 27 of 27
 items.
-`signoff/pending` is empty. Release 1.2's eco stage still removes every wire and routes the block
-again; routing only the nets that it changes is open (`runs/eco_rel5.rst`).
+`signoff/pending` is empty. Release 1.2's eco stage removes every wire and routes the block again.
+The eco stage has since kept every unchanged wire and routes the nets that its repair changed (see
+State of the work); no `make signoff` has run with it yet, so release 1.2 and its figures stand on
+the full reroute.
 
 Release 1.1 is commit 646f547 (tag `v1.1`), the block without spares, from run rel2, one `make
 signoff` run to its end (`runs/signoff_rel2.rst`); `--release` on its build folder gave `SIGNOFF
@@ -97,16 +99,22 @@ and the flow from synthesis to GDS: the frozen outline, placement, scan stitchin
 on an estimate calibrated against extraction, the spare groups, the group clock trees with their
 leaf nets clear of the SRAMs and the port registers balanced, hold repair in func and shift, a
 resistance-aware global route with its repair, detailed routing, the eco stage on extracted
-parasitics (group tree trim, slew and hold repair in func, setup and hold repair in shift, a full
-reroute on the guides), threshold swaps in the finish stage, the final views, the GDS and the
+parasitics (group tree trim, slew and hold repair in func, setup and hold repair in shift, a route
+of the changed nets among the wires that stay), threshold swaps in the finish stage, the final views, the GDS and the
 hand-off views (`make views`). `make script-cases` shows each of the project's own scripts failing
 on a bad input, and `make excerpts` writes the report excerpts after its broken copy is rejected.
 `make ci` passes.
 
-Open: an eco stage that routes only the nets that it changes. Release 1.2's eco stage removes every
-wire and routes the block again (77,032 nets; the stage took 53 min on rel5), so a one-gate fix
-rewires the whole block. `runs/eco_rel5.rst` records the incremental route tried on rel5's
-database since the release.
+Open: an eco stage that routes only the nets that it changes. Release 1.2's eco stage removed every
+wire and routed the block again (77,032 nets; the stage took 53 min on run rel5). Since the release
+the stage keeps every unchanged wire: the router routes the nets without wires first and then
+works around the violations, which routes some unchanged neighbours again. Where it stops on a pin
+without access points (DRT-1231), that pin's net loses its wire too and the route starts again. On
+trial eco6, the whole stage on rel5's routed database, it routed the 831 changed nets and one
+unwired net with no violation, routed at least 37 unchanged neighbours again, and took 48.4 min
+against 53, one route start lost to DRT-1231 included; setup after the route read -33.4 ps against
+-46.9, and the finish stage then met setup with hold +3.6 ps at FF (`runs/eco_rel5.rst`). No `make
+signoff` has run with it, and the route is not limited to the changed nets alone.
 
 Known weaknesses: mutants 2 and 106 survive and are argued equivalent, and mutant 90 survives
 because the specification does not define completions in test_mode (`doc/verification.rst`). The
