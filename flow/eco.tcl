@@ -457,7 +457,6 @@ if {$step eq "unwire"} {
 if {$step eq "route"} {
   open_design $build/eco_placed.odb
   source $build/eco_counts.tcl
-  set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   # ----------------------------------------------------------------------------
@@ -494,10 +493,7 @@ if {$step eq "route"} {
   dict for {name signature} $before {
     if {$signature ne "none" && [dict exists $after $name] && [dict get $after $name] ne $signature} { incr neighbours }
   }
-  set open 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
-  }
+  set open [llength [lsearch -all [dict values $after] none]]
   set file [open $build/eco_summary.txt w]
   puts $file [format "%-36s %d" "nets changed by the repair" $changed_nets]
   puts $file [format "%-36s %d" "nets without wires at the route" $unrouted]

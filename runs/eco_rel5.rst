@@ -63,11 +63,13 @@ The third pass of inc3's first start stopped on:
 
     [ERROR DRT-1231] Pin u_lane_4.free_taken_entry\[0\]$_DFF_P_/SI does not have access point
 
-The net of that pin, ``_009401_``, was not changed by the repair. It is the stop that run rel2's
-database met in the first pass (``eco_rel2.rst``): an unchanged wire that ends on a pin, cut by the
-edge of a routing window that holds no access point of the pin. That pass ripped the net up because
-it lay near a violation. The route step cannot go on from there, because the router writes its
-wires to the database only at its end, so the stage removes the wire of the named pin's net (the
+The net of that pin, ``_009401_``, was not changed by the repair. Run rel2's database met the same
+message in the first pass, where it was traced to an unchanged wire that ends on a pin cut by the
+edge of a routing window holding no access point of the pin (``eco_rel2.rst``). Here the pin's
+geometry and the window were not read, so the same cause is likely but not shown; the third pass
+works only in windows around violations, so the net presumably lay near one. The route step
+cannot go on from there, since the session ends on the error before the router has written its
+wires to the database, so the stage removes the wire of the named pin's net (the
 new ``unwire`` step) and starts the route step again, up to three times, and its report names the
 pins. odb names the pin as the log does, with the brackets of bus bits escaped; the first version
 of the step took the escapes out and found no such pin, which was seen to fail before it was
@@ -113,7 +115,8 @@ stage's count is a lower bound. Among the 40 are an SRAM read data net of the wo
 port net ``ntx_desc[87]``.
 
 Trial eco6 ran the stage as the flow runs it, with ``flow/eco.tcl`` as committed apart from the
-comments on these figures. Its route step stopped at the same pin in the third pass, the stage
+comments on these figures and the count of nets left without wires, which the route step now takes
+from the wire signatures that it already makes (the same nets: two or more pins, not supply). Its route step stopped at the same pin in the third pass, the stage
 removed that net's wire and started the step again, and the second start gave inc3's result pass
 for pass. The first start cost 17 min, so the stage took 48.4 min against rel5's 53. The finish
 stage on eco6's database then took 6.9 min: 152 cells to SLVT in 5 rounds (48 flops and clock
