@@ -649,7 +649,6 @@ module dce #(
   ) u_apb (
     .clk             (clock_apb),
     .rst             (apb_rst),
-    .core_reset      (core_rst),
     .apb_addr        (apb_addr),
     .apb_sel         (apb_sel),
     .apb_enable      (apb_enable),

@@ -7,7 +7,6 @@ module dce_apb #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        core_reset,
 
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
@@ -55,7 +54,6 @@ module dce_apb #(
   logic        access;
   logic        local_access;
   logic        acknowledge_sync;
-  logic        core_reset_sync;
   logic [6:0]  window_index;
   logic [31:0] window_data0;
   logic [31:0] window_data1;
@@ -64,20 +62,13 @@ module dce_apb #(
   logic [31:0] local_rdata;
 
   // --------------------------------------------------------------------------
-  // Crossings from the core
+  // Acknowledge crossing
   // --------------------------------------------------------------------------
   dce_sync u_acknowledge_sync (
     .clk      (clk),
     .rst      (rst),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
-  );
-
-  dce_sync u_core_reset_sync (
-    .clk      (clk),
-    .rst      (rst),
-    .data_in  (core_reset),
-    .data_out (core_reset_sync)
   );
 
   // --------------------------------------------------------------------------
@@ -137,10 +128,6 @@ module dce_apb #(
                 default: ;
               endcase
             end
-          end else if (access && core_reset_sync) begin
-            ready_q    <= 1'b1;
-            apb_rdata  <= 32'd0;
-            apb_slverr <= 1'b1;
           end else if (access && !acknowledge_sync) begin
             state           <= WAIT_ACK;
             request         <= 1'b1;
@@ -150,16 +137,16 @@ module dce_apb #(
           end
         end
 
-        // Core reset ends a pending access
-        // The core never performs it later, since it waits for the request to drop first.
+        // The core side answers every request, in reset too, so a core reset is
+        // judged there alone and arrives here as response_error.
         WAIT_ACK: begin
-          if (acknowledge_sync || core_reset_sync) begin
+          if (acknowledge_sync) begin
             state      <= WAIT_RELEASE;
             request    <= 1'b0;
             ready_q    <= 1'b1;
-            apb_rdata  <= (acknowledge_sync && !core_reset_sync && !response_error) ? response_rdata : 32'd0;
-            apb_slverr <= core_reset_sync || response_error;
-            if (acknowledge_sync && !core_reset_sync && !response_error && response_window) begin
+            apb_rdata  <= response_error ? 32'd0 : response_rdata;
+            apb_slverr <= response_error;
+            if (!response_error && response_window) begin
               window_data0 <= response_word0[31:0];
               window_data1 <= response_word0[63:32];
               window_data2 <= response_word1[24:0];

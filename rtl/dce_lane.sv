@@ -209,10 +209,12 @@ module dce_lane #(
   // ==========================================================================
   // Next register
   // ==========================================================================
-  // Range ends carry one extra bit, so the compares below never wrap.
+  // Range ends carry one extra bit, so the compares below never wrap. A range of
+  // length 0 is empty, and a flag keeps it out of every compare.
   logic [63:0] next_command;
   logic [24:0] next_target_end;
   logic [14:0] next_pad_end;
+  logic        next_sized;
   logic [63:0] next_source;
 
   assign next_source = (prefetch_count != 2'd0) ? prefetch_head : in_command;
@@ -230,6 +232,7 @@ module dce_lane #(
       next_command    <= next_source;
       next_target_end <= {1'b0, next_source[23:0]} + {11'd0, next_source[51:38]};
       next_pad_end    <= {1'b0, next_source[37:24]} + {1'b0, next_source[51:38]};
+      next_sized      <= (next_source[51:38] != 14'd0);
     end
   end
 
@@ -241,6 +244,7 @@ module dce_lane #(
   logic [63:0]               head_target;
   logic [24:0]               head_target_end;
   logic [14:0]               head_pad_end;
+  logic                      head_sized;
   logic [ENTRIES-1:0]        head_block;
 
   // ==========================================================================
@@ -259,8 +263,9 @@ module dce_lane #(
   assign next_pad    = {1'b0, next_command[37:24]};
 
   assign next_blocked_by_head = head_valid & (next_fence
-                              | ((next_window == head_target[58:52]) & (next_offset < head_target_end) & ({1'b0, head_target[23:0]} < next_target_end))
-                              | ((next_pad < head_pad_end) & ({1'b0, head_target[37:24]} < next_pad_end)));
+                              | (next_sized & head_sized
+                                 & (((next_window == head_target[58:52]) & (next_offset < head_target_end) & ({1'b0, head_target[23:0]} < next_target_end))
+                                    | ((next_pad < head_pad_end) & ({1'b0, head_target[37:24]} < next_pad_end)))));
 
   // ==========================================================================
   // Registered frees
@@ -377,6 +382,7 @@ module dce_lane #(
       head_target     <= next_command;
       head_target_end <= next_target_end;
       head_pad_end    <= next_pad_end;
+      head_sized      <= next_sized;
     end
   end
 
@@ -402,6 +408,7 @@ module dce_lane #(
     logic [24:0] target_end;
     logic [13:0] pad;
     logic [14:0] pad_end;
+    logic        sized;
 
     dce_clock_gate u_entry_gate (
       .clock_in    (clk),
@@ -416,11 +423,13 @@ module dce_lane #(
       target_end <= head_target_end;
       pad        <= head_target[37:24];
       pad_end    <= head_pad_end;
+      sized      <= head_sized;
     end
 
     assign next_block[j] = entry_valid[j] & (next_fence
-                         | ((next_window == window) & (next_offset < target_end) & ({1'b0, offset} < next_target_end))
-                         | ((next_pad < pad_end) & ({1'b0, pad} < next_pad_end)));
+                         | (next_sized & sized
+                            & (((next_window == window) & (next_offset < target_end) & ({1'b0, offset} < next_target_end))
+                               | ((next_pad < pad_end) & ({1'b0, pad} < next_pad_end)))));
   end
 
   // ==========================================================================

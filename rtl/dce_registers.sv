@@ -58,7 +58,6 @@ module dce_registers (
   localparam logic [11:0] ADDRESS_LAST_REJECT  = 12'h108;
 
   typedef enum logic [2:0] {
-    WAIT_LOW,
     IDLE,
     SELECT,
     DECODE,
@@ -68,7 +67,6 @@ module dce_registers (
 
   state_t      state;
   logic        request_sync;
-  logic [1:0]  settle_count;
   logic        bist_refused;
   logic [15:0] stale_count;
   logic [15:0] reject_count;
@@ -90,9 +88,11 @@ module dce_registers (
   // --------------------------------------------------------------------------
   // Request crossing
   // --------------------------------------------------------------------------
+  // The synchronizer keeps running through a core reset, so that a request is
+  // answered in reset as well.
   dce_sync u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .data_in  (request),
     .data_out (request_sync)
   );
@@ -131,9 +131,10 @@ module dce_registers (
       read_value = access_address[2] ? signature_word[63:32] : signature_word[31:0];
     end else begin
       case (access_address)
+        // BIST owns the queues while it runs, so the enable is not written then.
         ADDRESS_CONTROL: begin
           read_value  = {31'd0, enable};
-          write_error = 1'b0;
+          write_error = bist_running;
         end
         ADDRESS_STATUS: begin
           read_value = {30'd0, idle_seen, enable};
@@ -168,47 +169,36 @@ module dce_registers (
   // --------------------------------------------------------------------------
   // Handshake and register writes
   // --------------------------------------------------------------------------
-  // A request still high after a core reset was pending across it; it is answered
-  // with an error and not performed.
+  // Every core access is decided here, a core reset included. In reset an answer
+  // already given is held until the request falls, a window write on its SRAM
+  // edge is answered as performed, and any other request is refused with an error
+  // and never performed. A request first seen after the reset is performed.
   always_ff @(posedge clk) begin
+    table_request <= 1'b0;
+    bist_start    <= 1'b0;
+
     if (rst) begin
-      state           <= WAIT_LOW;
-      settle_count    <= 2'd0;
-      acknowledge     <= 1'b0;
-      response_rdata  <= 32'd0;
-      response_error  <= 1'b0;
-      response_window <= 1'b0;
-      response_word0  <= 64'd0;
-      response_word1  <= 64'd0;
-      enable          <= 1'b0;
-      table_request   <= 1'b0;
-      table_write     <= 1'b0;
-      table_index     <= 7'd0;
-      table_word0     <= 64'd0;
-      table_word1     <= 64'd0;
-      bist_start      <= 1'b0;
-      bist_refused    <= 1'b0;
+      enable       <= 1'b0;
+      bist_refused <= 1'b0;
+      if (!request_sync) begin
+        state       <= IDLE;
+        acknowledge <= 1'b0;
+      end else if (state == TABLE && table_done) begin
+        state           <= RELEASE;
+        acknowledge     <= 1'b1;
+        response_error  <= 1'b0;
+        response_window <= !table_write;
+        response_word0  <= table_read_word0;
+        response_word1  <= table_read_word1;
+      end else if (state != RELEASE && !(state == TABLE && table_write && !table_request)) begin
+        state           <= RELEASE;
+        acknowledge     <= 1'b1;
+        response_rdata  <= 32'd0;
+        response_error  <= 1'b1;
+        response_window <= 1'b0;
+      end
     end else begin
-      table_request <= 1'b0;
-      bist_start    <= 1'b0;
-
       case (state)
-        // Synchronizer refill
-        // Its flops restart at zero with the core reset, so the request is judged only
-        // once they have sampled the pin for two edges.
-        WAIT_LOW: begin
-          if (settle_count != 2'd2) begin
-            settle_count <= settle_count + 2'd1;
-          end else if (request_sync) begin
-            state          <= RELEASE;
-            acknowledge    <= 1'b1;
-            response_rdata <= 32'd0;
-            response_error <= 1'b1;
-          end else begin
-            state <= IDLE;
-          end
-        end
-
         // The APB fields are held by the four-phase handshake, so they are copied
         // once into this domain and decoded from the copies on the next edge.
         IDLE: begin

@@ -124,11 +124,13 @@ module dce_window (
   logic        table_read_pending;
 
   // Words stay held by the register block until done, so only the command is latched.
+  // A write whose SRAM edge meets a core reset still lands, so it is still reported
+  // done and the register block answers it as performed.
   always_ff @(posedge clk) begin
     if (rst) begin
       table_access       <= 1'b0;
       table_read_pending <= 1'b0;
-      table_done         <= 1'b0;
+      table_done         <= table_access & table_access_write;
     end else begin
       table_access       <= table_request;
       table_read_pending <= table_access & ~table_access_write;

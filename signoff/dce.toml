@@ -179,11 +179,6 @@ from   = ["acknowledge"]
 reason = "core acknowledge back to the APB domain, four-phase handshake"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.stage_port"]
-reason = "core reset state to the APB side, which then ends core accesses with slverr"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["request_write", "request_wdata", "request_address", "request_index", "u_apb.window_data*"]
 reason = "held by the APB side from request until acknowledge; the core side loads them on the synchronized request"
@@ -191,7 +186,7 @@ reason = "held by the APB side from request until acknowledge; the core side loa
 [[crossing]]
 scheme = "qualified"
 from   = ["response_word0", "u_apb.response_word1", "response_window", "response_error", "response_rdata"]
-reason = "held by the core side from acknowledge until request falls; the APB side loads them on the synchronized acknowledge"
+reason = "held by the core side from acknowledge until request falls, through a core reset too; the APB side loads them on the synchronized acknowledge"
 
 # Chain 2 ends on an APB register, whose output drives scan_out[2] directly.
 [[crossing]]
