@@ -48,10 +48,12 @@ R11 Clearing enable with commands outstanding drops their            serious  Wi
     completions, so their tracker entries are never freed                     processed, and only non-live tags are dropped
 R12 Reset assertion reaches flops asynchronously and leaves them in  serious  Each reset is synchronized on assertion and          ``resets``
     different cycles, so a beat is half taken                                 release, and the port gates use the registered reset
-R13 One slow completion holds the next tag in ring order, so         serious  Each port allocates the first free tag at or after   ``tagwrap``, ``workload``
-    allocation stops and both ports stall                                     its ring pointer, selected one cycle ahead
-R14 A short core reset lets the core side see an old APB request     serious  The core side needs the request low before a new     ``resets``
-    again, so an APB write is performed twice                                 one, and a pending request ends with ``apb_slverr``
+R13 One slow completion holds the next tag in ring order, so         serious  Each port keeps the first free tag found forward     ``tagwrap``, ``workload``
+    allocation stops and both ports stall                                     from each allocation, so a slow completion holds
+                                                                              only its own tag
+R14 A short core reset lets the core side see an old APB request     serious  The core side alone decides, answers every request   ``resets``
+    again, so an APB write is performed twice                                 in reset too and holds its answer until the request
+                                                                              falls (specification, section 10)
 === ================================================================ ======== ==================================================== ==============================
 
 The uncontended latency is covered by ``+test=latency``, whose event checks also sweep a

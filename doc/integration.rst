@@ -176,16 +176,17 @@ Group    Rise (ns)  Fall (ns)  Slot (ns)
 Each domain has one reset pin, as the table below shows. Both pins are asynchronous to every clock
 and may assert and release at any time. Each is synchronized on assertion and release by two flops
 in its own domain, and every flop resets synchronously from the registered reset, so the domain's
-clock must run while its reset is asserted. The path from each pin to its synchronizer is bounded
-to 1 ns.
+clock must run while its reset is asserted. A reset takes effect only if its pin is low at a rising
+edge of its domain's clock. The path from each pin to its synchronizer is bounded to 1 ns.
 
 =========== ======== ======= ===========================================================
 Pin         Domain   Active  Effect alone
 =========== ======== ======= ===========================================================
 ``rst_n``   core     low     empties the queues, trackers, arbiter, window and splitter
                              stages, egress buffers and scoreboard live bits, clears the
-                             message counters, engine enable bit and error log, and
-                             stops BIST
+                             message counters, engine enable bit and error log
+                             (``STALE_COUNT``, ``REJECT_COUNT`` and ``LAST_REJECT``),
+                             and stops BIST
 ``presetn`` APB      low     clears ``WIN_INDEX`` and ``WIN_DATA0`` to ``WIN_DATA3`` and
                              abandons any handshake in progress
 =========== ======== ======= ===========================================================
@@ -244,7 +245,8 @@ power figure and the functional IR drop are estimates.
 Every functional flop is a scan flop, and the flops form 16 chains in four groups. Chain ``c`` runs
 from ``scan_in[c]`` to ``scan_out[c]`` in group ``c/4`` and shifts on ``scan_clk[c/4]``. No chain
 leaves its group, and the four reset synchronizer flops are off the chains. In ``test_mode`` the
-pclk domain runs on ``scan_clk0``. The chains are given in the table below (run rel5, the same as run rel2's).
+pclk domain runs on ``scan_clk0``. Scan shift leaves the window table undefined, so software loads it
+again before it sets the enable bit. The chains are given in the table below (run rel5, the same as run rel2's).
 
 ====== ========== ============== ============== =============
 Group  Chains     Clock          Length         Chained flops

@@ -153,22 +153,27 @@ error if the status is not 0. A completion of a tag that is not live is dropped 
 
 Each handler has four 8-bit counters. A counter is incremented when its port accepts a command
 (opcode 0 to 2) that names it, and decremented when that command completes or is rejected. Its error
-flag is set when such a command ends in error. A marker sets the counter's marker flag. Let edge e be
+flag is set when such a command ends in error. A marker sets the counter's marker flag on the edge
+after its beat. Let edge e be
 the first edge after which the marker flag is set and the count is zero. The event register is
 loaded on edge e + 1, so ``evt_valid[i]`` is high for the one cycle after that edge with
 ``evt_done[4i+k]`` for counter ``k`` and ``evt_error[4i+k]`` equal to its error flag. A command on
 the same counter that leaves the input register in the cycle after edge e holds the event back. The event clears the marker and error flags. Several
-counters of one handler can post in the same cycle. Without a marker no event is posted. Software
-reuses a counter only after its event.
+counters of one handler can post in the same cycle, and the ``evt_done`` and ``evt_error`` bits of
+counters that post no event are 0. Without a marker no event is posted. Software reuses a counter
+only after its event, and a second marker on a counter is sent only after the first one's event.
 
 7. Registers
 ============
 
 The APB map uses 12-bit byte addresses and 32-bit word registers, in APB3 with wait states. Core
 registers are reached through a four-phase handshake to the core domain, and ``apb_ready`` stays low
-until it is done. An unmapped address, a write to a read-only register or a core access while the
-core domain is in reset ends with ``apb_slverr`` (reads return 0). The registers are listed in the
-table below.
+until it is done. An address that the table does not list, an unaligned one included, is unmapped.
+An unmapped address, a write to a read-only register, a core access while the core domain is in
+reset or a ``CONTROL`` write while BIST runs ends with ``apb_slverr`` (reads return 0). Bits that
+the table does not name read as 0, and writes to them are ignored. A read of ``WIN_COMMAND`` or
+``BIST_CONTROL`` returns 0. Every register reads 0 after the reset of its own domain, apart from ID
+and ``STATUS`` bit 1. The registers are listed in the table below.
 
 =============== ============ ======= ====== ===================================================================
 Address         Name         Domain  Access Fields
@@ -184,7 +189,7 @@ Address         Name         Domain  Access Fields
 0x024           WIN_COMMAND  core    WO     1 writes window ``WIN_INDEX`` from WIN_DATA0 to 3, 2 reads it into
                                             WIN_DATA0 to 3, other values end with ``apb_slverr``
 0x040           BIST_CONTROL core    WO     bit 0 = 1 starts BIST or is refused
-0x044           BIST_STATUS  core    RO     13:0 pass per SRAM, 16 done, 17 running, 18 refused
+0x044           BIST_STATUS  core    RO     13:0 pass per SRAM, 16 done, 17 running, 18 last start refused
 0x080 + 8n      BIST_SIG_LO  core    RO     MISR 31:0 of SRAM ``n``, n = 0 to 13
 0x084 + 8n      BIST_SIG_HI  core    RO     MISR 63:32 of SRAM ``n``
 0x100           STALE_COUNT  core    RW     15:0 stale completions, saturating, any write clears
@@ -227,23 +232,35 @@ APB window access against a lookup              The access takes one lookup slot
                                                 A command reads the table as of its own lookup. Order between a write
                                                 and a lookup in flight is free, so software changes only windows that
                                                 no command in flight uses.
-BIST start against traffic                      Refused (``BIST_STATUS`` bit 18) unless enable is 0 and the engine is
-                                                idle. Nothing else changes.
-BIST running                                    Enable is 0, so every ``cmd_ready`` is low. The window table is
-                                                overwritten and must be reloaded.
+BIST start against traffic                      Refused (``BIST_STATUS`` bit 18) unless enable is 0, the engine is
+                                                idle and BIST is not running. Nothing else changes.
+BIST running                                    Enable is 0, so every ``cmd_ready`` is low. A ``CONTROL`` write ends
+                                                with ``apb_slverr`` and leaves the enable at 0. The window table is
+                                                overwritten and must be reloaded. A ``WIN_COMMAND`` access has no
+                                                defined effect on the table or on the data read.
 core reset in mid-transfer                      Ports are idle from the first edge at which reset is seen. A beat that
                                                 transferred on that edge is discarded. Descriptors and events held
                                                 inside are lost. Owed completions later count as stale.
 APB reset in mid-access                         The access is abandoned and ``apb_ready`` stays low during reset.
                                                 Whether a core register access was performed is not reported.
-core reset during an APB core access            The access ends with ``apb_slverr`` and is never performed twice.
+core reset during an APB core access            The core side decides. An access that it performed before the reset
+                                                ends normally, once, with its read data. One whose request it sees
+                                                in reset, or had taken but not performed, ends with ``apb_slverr``
+                                                and is never performed. A request that reaches the core side after
+                                                the reset is performed normally.
 first access after a reset ends                 A port is ready from the first edge after its domain leaves reset.
-                                                After a core reset the core side first sees the request low.
+                                                A core access reaches the core side three ``clk`` cycles after its
+                                                access phase is sampled at most, so one sampled up to three cycles
+                                                before the core domain leaves reset can still end with
+                                                ``apb_slverr``. Every later one is performed.
 stale completion                                Dropped and counted in ``STALE_COUNT``. It never frees a tag.
 completion while enable is 0                    A live tag is processed normally. A non-live tag is stale.
 full queue                                      ``cmd_ready`` is low until an entry is free.
 full tracker                                    The head waits until an entry is freed.
-tag ring                                        The first free tag at or after the ring pointer is taken. A free tag
+tag ring                                        Right after each allocation the port searches forward from the
+                                                allocated tag and keeps the first free tag that it finds until it is
+                                                used. A tag freed behind the search is taken when the ring comes
+                                                round again. A slow completion holds only its own tag. A free tag
                                                 always exists, because at most 8 x ``TRACKER_ENTRIES`` are live.
 egress stalled                                  The splitter stalls for both ports.
 marker with the count already zero              The event register is loaded on the edge after the one that sets the

@@ -75,7 +75,8 @@ Each lane holds the tracker entries of its own handler. An entry is allocated at
 the command's completion or by a window reject. A head is granted only if an entry is free, it
 overlaps no valid entry, and, for a fence, no entry is valid. Two commands overlap when they name the
 same window and their target ranges intersect, or when their scratchpad ranges intersect in any
-window. Ranges are compared with their carry bit, and the window stage rejects a scratchpad range
+window. A range of length 0 is empty and intersects nothing, so a command of length 0 waits for no
+entry and holds none back until its reject. Ranges are compared with their carry bit, and the window stage rejects a scratchpad range
 past 16 KB, so no range wraps. The check of the next command compares against every valid entry and
 the current head, because the head is always inserted before the next command can be granted. A
 freed entry is seen one cycle later. Up to three frees per cycle (two completions and one reject)
@@ -88,7 +89,9 @@ them.
 =============
 
 The sustained rate is one descriptor per cycle across both ports. The arbiter grants once per cycle,
-a lane can be granted on consecutive cycles and the window SRAMs serve one lookup per cycle. An APB
+and the window SRAMs serve one lookup per cycle. A lane can be granted on consecutive cycles, except
+that the second command of a run into an empty lane is granted two cycles after the first. Later
+ones follow back to back. An APB
 window access takes one lookup slot. A stalled egress port stalls the splitter for both ports.
 
 A tracker entry is held from grant until its completion, at least 10 cycles plus the fabric's
@@ -148,14 +151,19 @@ Quantity                            Value
 12 ``fakeregfile_128x64``           12 x 8.36 x 33.6 = 3,371 um2
 2 ``fakeram7_128x64``               2 x 16.72 x 21.6 = 722 um2
 Macros                              4,093 um2
-Standard cells at freeze            8,931 um2 (synthesized netlist, scan flops counted as plain)
+Standard cells at freeze            8,931 um2 (synthesized netlist, plain flops)
 Core at 54%                         (8,931 + 4,093) / 0.54 = 24,119 um2
 Core outline at 4:1                 310.176 x 77.760 um (whole sites and rows)
 Die, 2.16 um margin                 314.496 x 82.080 um = 25,813.8 um2
+Scan flops                          14,630 x (0.3645 - 0.2916) = 1,067 um2 more
+Starting utilization                (8,931 + 1,067 + 4,093) / 24,119 = 58.4%
 =================================== =====================================================
 
-The placed design must show a starting utilization of 54% within one point. A cell count that
-moves further than that after freeze is a change of the outline and needs a new derivation.
+The placed design must show a starting utilization of 54% within one point, with every cell at its
+own size. The outline was frozen with each scan flop (``SDFHx1``, 0.3645 um2) counted at the size of
+the plain flop that it replaces (``DFFHQNx1``, 0.2916 um2), so the placed design starts at about
+58.4% and misses the figure. The outline stays frozen and the miss is an open item. A cell count
+that moves further after freeze is a change of the outline and needs a new derivation.
 
 The eight lanes sit side by side along the north edge at a pitch of one eighth of the width, each
 queue SRAM against the north edge with its pins above it. The arbiter and window stage sit at the
@@ -304,12 +312,17 @@ transferred on the edge at which reset is first seen is discarded with the rest 
 
 A core reset alone empties the queues, next and head registers, trackers, arbiter, window and
 splitter stages, egress buffers, scoreboard live bits, message counters and marker flags. It stops
-BIST, clears the engine enable bit and clears the error log. It leaves the window SRAM contents and
-every pclk register. While the core domain is in reset, every ``cmd_ready``, ``dma_valid``,
+BIST, clears the engine enable bit and clears the error log (``STALE_COUNT``, ``REJECT_COUNT`` and
+``LAST_REJECT``). It leaves the window SRAM contents and every pclk register. While the core domain is in reset, every ``cmd_ready``, ``dma_valid``,
 ``ntx_valid`` and ``evt_valid`` is low, completions are ignored, and an APB access to a core
-register ends with ``apb_slverr`` (reads return 0). An access whose request was pending during the
-core reset ends with ``apb_slverr`` and is never performed twice. After the reset the core side
-accepts a new request only after it has seen the synchronized request low. Completions owed from
+register ends with ``apb_slverr`` (reads return 0).
+
+The core side alone decides an APB core access that meets a core reset, and answers every request,
+in reset too. An access that it performed before the reset ends normally, once, with its read data,
+since the answer is held until the request falls. A window write whose SRAM edge meets the reset
+lands and is answered as performed. A request that the core side sees in reset, or had taken but
+not performed, ends with ``apb_slverr`` and is never performed, now or later. A request that reaches
+the core side after the reset is performed normally. Completions owed from
 before the reset are for tags that are no longer live, so they are dropped and counted as stale.
 
 An APB reset alone clears the pclk registers (``WIN_INDEX``, ``WIN_DATA0`` to ``WIN_DATA3``) and
@@ -321,7 +334,8 @@ was performed is not reported, so software reads the register back after the res
 11. Engine enable and BIST
 ==========================
 
-``CONTROL`` bit 0 enables the engine. It is 0 after a core reset and is cleared when BIST starts.
+``CONTROL`` bit 0 enables the engine. It is 0 after a core reset and is cleared when BIST starts. A
+``CONTROL`` write while BIST runs ends with ``apb_slverr`` and leaves the bit at 0.
 While it is 0 every ``cmd_ready`` is low, queued commands still drain, and completions of live tags
 are processed normally. Only a completion whose tag is not live is dropped and counted. Software
 drains the fabrics, loads the window table and then sets the bit. The engine cannot see completions
@@ -329,8 +343,10 @@ still owed by a fabric, so software takes the drain from the fabric's own status
 bit.
 
 BIST runs at speed on ``clk`` on all 14 SRAMs in parallel. It starts only if the enable bit is 0 and
-the engine is idle: every lane's input, queue, next and head empty, trackers empty, arbiter bus,
-window, splitter and egress empty, and no live tag. Otherwise the start is refused and nothing else
+the engine is idle and BIST is not running. The engine is idle with every lane's input, queue, next
+and head empty, trackers empty, arbiter bus, window, splitter and egress empty, no live tag and no
+completion in the scoreboard's lookup. ``STATUS`` bit 1 is this idle condition, so it reads 1 while
+BIST runs. Otherwise the start is refused, a second start while BIST runs included, and nothing else
 changes. The generator and compactor follow "Test Pattern Generation: LFSR Principle, Pseudo-Random
 and Weighted Random Patterns", section 3.1, and "Test Pattern Generation: LFSR, Pseudo-Random,
 Weighted Random and Deterministic Patterns Combined with BIST", section 4.4. The background is a
@@ -362,11 +378,14 @@ No  Subject                        Decision
                                    counted.
 3   reset assertion synchronized   Each reset is synchronized on assertion and release, and the port
                                    gates use the registered reset (section 10).
-4   skip-live tag allocation       Each port allocates the first free tag at or after its ring pointer,
-                                   selected one cycle ahead. A slow completion holds only its own tag.
-5   APB handshake after core reset The core side needs the synchronized request low before it accepts
-                                   a new request. A request pending during the core reset ends with
-                                   ``apb_slverr``.
+4   skip-live tag allocation       Right after each allocation the port searches forward from the
+                                   allocated tag and keeps the first free tag that it finds until it
+                                   is used. A tag freed behind the search is taken when the ring comes
+                                   round again. A slow completion holds only its own tag.
+5   APB handshake after core reset The core side answers every request, in reset too, and needs the
+                                   synchronized request low before it accepts a new one. A request
+                                   that it has not performed when the core reset comes ends with
+                                   ``apb_slverr`` (section 10).
 === ============================== ===================================================================
 
 13. Protocol models
