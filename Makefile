@@ -178,7 +178,8 @@ $(BUILD)/check_repair.done: $(BUILD)/repair.odb $(call sums,scripts/check_floorp
 
 check: $(BUILD)/check_floorplan.done modes
 
-# Expected failure: the target passes only when check_floorplan rejects the broken copy, for all four reasons.
+# Expected failures: the target passes only when check_floorplan rejects the broken copy, for all four
+# reasons, and the placed design's starting utilization once signoff/pending no longer lists it.
 check-cases: $(BUILD)/stitch.odb
 	$(OPENROAD) -log $(BUILD)/case_bad.log tests/cases/bad_floorplan.tcl
 	if CHECK_ODB=$(BUILD)/case_bad.odb CHECK_STAGE=stitch $(OPENROAD) -log $(BUILD)/case_check.log scripts/check_floorplan.tcl; then \
@@ -187,6 +188,9 @@ check-cases: $(BUILD)/stitch.odb
 	grep -q "cmd_data\[0\] is on the south edge" $(BUILD)/case_check.log
 	grep -q "chain 7 forks" $(BUILD)/case_check.log
 	grep -q "is not the frozen outline" $(BUILD)/case_check.log
+	if PENDING=/dev/null $(OPENROAD) -log $(BUILD)/case_utilization.log scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed the starting utilization without its pending row"; exit 1; fi
+	grep -q "FAIL utilization" $(BUILD)/case_utilization.log
 
 clean:
 	rm -rf $(BUILD)

@@ -26,26 +26,40 @@ proc master_area {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Utilization as at floorplan
+# Starting utilization
 # ----------------------------------------------------------------------------
-# Scan flops count at the size of the DFFHQNx1 they replaced, which gives back the floorplan figure.
+# Every cell counts at its own size, scan flops included; taps are not counted.
 set used 0.0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} continue
-  if {[regexp {^SDFHx1_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
-    incr scan_flops
-    set master [$db findMaster DFFHQNx1_ASAP7_75t_$flavour]
-  }
+  if {[string match SDFH* [$master getName]]} { incr scan_flops }
   set used [expr {$used + [master_area $master]}]
 }
 set core_area   [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization_pct   %.2f" $utilization]
-# Repair adds buffers, so only global placement still matches the floorplan figure.
+
+# The outline is frozen, so a miss here is an open item: it is printed as a miss
+# while signoff/pending lists it, and fails otherwise.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : [file join [file dirname [info script]] .. signoff pending]}]
+set listed 0
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "floorplan:starting_utilization"} { set listed 1 }
+  }
+  close $handle
+}
+# Repair adds buffers, so only global placement still gives the starting figure.
 if {$stage eq "place" && abs($utilization - 100 * $::utilization_target) > 1.0} {
-  fail [format "utilization %.2f%% is not within a point of %.0f%%" $utilization [expr {100 * $::utilization_target}]]
+  set text [format "utilization %.2f%% is not within a point of %.0f%%" $utilization [expr {100 * $::utilization_target}]]
+  if {$listed} {
+    puts "MISS $text, listed in signoff/pending"
+  } else {
+    fail $text
+  }
 }
 set core_size [list [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 puts [format "core_um           %.3f x %.3f" {*}$core_size]
