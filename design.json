@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=latency", "+test=workload", "+test=ordering", "+test=bursts", "+test=rejects",
-                 "+test=resets", "+test=bist", "+test=window", "+test=tagwrap"]
+                 "+test=resets", "+test=handshake", "+test=bist", "+test=window", "+test=tagwrap"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dce_model.sv",

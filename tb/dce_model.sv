@@ -122,6 +122,9 @@ package dce_model_pkg;
     b_pad    = b[37:24];
     a_length = a[51:38];
     b_length = b[51:38];
+    // a range of length 0 is empty
+    if (a_length == 0 || b_length == 0)
+      return 0;
     if (a[58:52] == b[58:52] && a_start < b_start + b_length && b_start < a_start + a_length)
       return 1;
     if (a_pad < b_pad + b_length && b_pad < a_pad + a_length)

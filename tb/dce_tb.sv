@@ -926,6 +926,7 @@ module dce_tb;
     run_head_cases();
     run_entry_holds();
     run_fence_order();
+    run_zero_length();
     $display("FIGURE release_cycles %0d", fewest_release);
   endtask
 
@@ -1072,6 +1073,67 @@ module dce_tb;
       send_marker(h, 1);
     end
     drain(5000);
+  endtask
+
+  // A command of length 0 has empty ranges. Behind a held command whose
+  // ranges hold its offset or scratchpad address it is still rejected at
+  // once, and a later command passes. Once granted, it holds no later
+  // command whose ranges hold its own.
+  task automatic run_zero_length();
+    bit [63:0] parked;
+    bit [63:0] empty;
+    bit [63:0] later;
+    longint    latency;
+    int        h;
+    int        waited;
+    completion_delay = 8;
+
+    // behind a held command: target, scratchpad, both
+    for (int shape = 0; shape < 3; shape++) begin
+      h      = 5 + shape;
+      parked = make_command(0, 0, 1, shape == 1 ? 5 : 4, 256, 1000, 'h1000 + 'h10000 * shape);
+      empty  = make_command(1, 0, 1, 4, 0, shape == 0 ? 3000 : 1100, 'h1080 + 'h10000 * shape);
+      later  = make_command(2, 0, 1, 4, 64, 5000, 'h8000 + 'h10000 * shape);
+      send_held(h, parked);
+      send_queue[h].push_back(empty);
+      send_queue[h].push_back(later);
+      wait_issued(parked, 100);
+      waited = 0;
+      while (!issued(later) && waited < 80) begin
+        clocks(1);
+        waited++;
+      end
+      if (!issued(later))
+        fail($sformatf("handler %0d shape %0d command behind a length 0 one not issued 80 cycles after the held one",
+                       h, shape));
+      check_reject_registers();
+      release_command(parked);
+      send_marker(h, 1);
+      drain(2000);
+    end
+
+    // granted first: a later command over its offset, then over its scratchpad address
+    record_cycles = 1;
+    for (int shape = 0; shape < 2; shape++) begin
+      h = 2 + shape;
+      handler_cycles[h].delete();
+      beat_cycles[h].delete();
+      empty = make_command(1, 0, 2, shape == 0 ? 4 : 5, 0, shape == 0 ? 2000 : 3100, 'h2080 + 'h10000 * shape);
+      later = make_command(0, 0, 2, 4, 256, 3000, 'h2000 + 'h10000 * shape);
+      send_queue[h].push_back(empty);
+      send_queue[h].push_back(later);
+      send_marker(h, 2);
+      drain(2000);
+      check_reject_registers();
+      if (beat_cycles[h].size() < 2 || handler_cycles[h].size() != 1)
+        fail($sformatf("handler %0d shape %0d gave %0d descriptors", h, shape, handler_cycles[h].size()));
+      else begin
+        latency = handler_cycles[h][0] - beat_cycles[h][1] - 1;
+        if (latency > 10)
+          fail($sformatf("handler %0d shape %0d command took %0d cycles behind a length 0 one", h, shape, latency));
+      end
+    end
+    record_cycles = 0;
   endtask
 
   task automatic run_bursts();
@@ -1320,6 +1382,9 @@ module dce_tb;
     if (value[0])
       fail("CONTROL write during core reset was performed");
 
+    // The write either ends with slverr and leaves enable at 0, or ends
+    // normally. A reset that starts over 2 ns after the access phase edge
+    // finds the request already raised, so the write is never performed after it.
     foreach (offsets[n]) begin
       hold = 1 + n % 4;
       fork
@@ -1336,10 +1401,11 @@ module dce_tb;
       apb_access(0, ADDR_CONTROL, 0, value, late_error);
       if (late_error)
         fail($sformatf("CONTROL read after reset at %0.1f ns ended with slverr", offsets[n]));
-      if (value[0])
+      if (value[0] && slverr)
+        fail($sformatf("CONTROL write with core reset at %0.1f ns, hold %0d, ended with slverr and enabled the engine",
+                       offsets[n], hold));
+      if (value[0] && offsets[n] > 2.0)
         fail($sformatf("CONTROL write with core reset at %0.1f ns, hold %0d, enabled the engine", offsets[n], hold));
-      if (offsets[n] < 0 && !slverr)
-        fail($sformatf("CONTROL write pending across core reset at %0.1f ns ended without slverr", offsets[n]));
     end
   endtask
 
@@ -1485,6 +1551,213 @@ module dce_tb;
     run_egress_reset();
   endtask
 
+  // ==========================================================================
+  // Core reset against APB core accesses
+  // ==========================================================================
+  typedef enum int {CONTROL_WRITE, CONTROL_READ, TABLE_WRITE, TABLE_READ, BIST_START} access_kind_t;
+
+  // Reset starts in ns from the pclk edge that samples the setup phase. A
+  // pulse starting 1 ns before that edge reaches the core before any request
+  // can, and one starting 3 ns after the access phase edge finds the request
+  // raised on that edge already inside.
+  localparam real BEFORE_REQUEST_NS = -1.0;
+  localparam real AFTER_REQUEST_NS  = 13.0;
+
+  task automatic pulsed_access(bit write, bit [11:0] address, bit [31:0] wdata, real start, real width,
+                               output bit [31:0] rdata, output bit slverr);
+    bit [31:0] data;
+    bit        error;
+    fork
+      apb_access(write, address, wdata, data, error);
+      begin
+        @(posedge pclk);
+        #(10.0 + start);
+        rst_n = 0;
+        #(width);
+        rst_n = 1;
+      end
+    join
+    rdata  = data;
+    slverr = error;
+    clocks(4);
+  endtask
+
+  // Every access ends either with slverr and no trace after the reset, or
+  // normally and performed once, before the reset unless the reset was over
+  // before the request.
+  task automatic sweep_reset(access_kind_t kind, real first, real last, real step, real widths [4]);
+    real       start;
+    string     label;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [31:0] staged;
+    bit [31:0] stored;
+    bit [31:0] marker;
+    bit        slverr;
+    bit        early;
+    bit        late;
+    bit        disturbed;
+    int        index;
+
+    case (kind)
+      TABLE_WRITE: begin
+        write_window(12, 48'h6000_0000_1200, 16'h600, 25'h1000, 4'b0000);
+        stored = window_word0[12][31:0];
+      end
+      TABLE_READ: begin
+        apb_write_check(ADDR_WIN_INDEX, 10);
+        apb_write_check(ADDR_WIN_COMMAND, 2);
+        staged = window_word0[10][31:0];
+      end
+      BIST_START: begin
+        set_enable(0);
+        apb_write_check(ADDR_WIN_INDEX, 0);
+        disturbed = 1;
+      end
+      default: ;
+    endcase
+
+    for (int n = 0; first + n * step <= last; n++) begin
+      start = first + n * step;
+      early = start <= BEFORE_REQUEST_NS;
+      late  = start >= AFTER_REQUEST_NS;
+      label = $sformatf("reset from %0.1f to %0.1f ns", start, start + widths[n % 4]);
+      case (kind)
+        CONTROL_WRITE: begin
+          pulsed_access(1, ADDR_CONTROL, 1, start, widths[n % 4], value, slverr);
+          apb_read(ADDR_CONTROL, value);
+          if (slverr && value[0])
+            fail({"CONTROL write ended with slverr and took effect, ", label});
+          else if (!slverr && !value[0] && early)
+            fail({"CONTROL write ended normally and was not performed, ", label});
+          else if (value[0] && late)
+            fail({"CONTROL write performed after the reset that followed its request, ", label});
+        end
+
+        CONTROL_READ: begin
+          set_enable(1);
+          pulsed_access(0, ADDR_CONTROL, 0, start, widths[n % 4], value, slverr);
+          if (!slverr && late && value != 1)
+            fail($sformatf("CONTROL read ended normally with %h, expected 1, %s", value, label));
+          else if (!slverr && early && value != 0)
+            fail($sformatf("CONTROL read ended normally with %h, expected 0, %s", value, label));
+        end
+
+        TABLE_WRITE: begin
+          apb_write_check(ADDR_WIN_DATA0, 32'hA000_0000 + n);
+          pulsed_access(1, ADDR_WIN_COMMAND, 1, start, widths[n % 4], value, slverr);
+          apb_write_check(ADDR_WIN_COMMAND, 2);
+          apb_read(ADDR_WIN_DATA0, value);
+          if (slverr && value != stored)
+            fail($sformatf("table write ended with slverr and wrote %h, %s", value, label));
+          else if (!slverr && value != 32'hA000_0000 + n)
+            fail($sformatf("table write ended normally and window 12 holds %h, expected %h, %s",
+                           value, 32'hA000_0000 + n, label));
+          stored = value;
+        end
+
+        TABLE_READ: begin
+          index = staged == window_word0[2][31:0] ? 10 : 2;
+          apb_write_check(ADDR_WIN_INDEX, index);
+          pulsed_access(1, ADDR_WIN_COMMAND, 2, start, widths[n % 4], value, slverr);
+          apb_read(ADDR_WIN_DATA0, value);
+          if (slverr && value != staged)
+            fail($sformatf("table read of window %0d ended with slverr and loaded WIN_DATA0 %h, %s",
+                           index, value, label));
+          else if (!slverr && value != window_word0[index][31:0])
+            fail($sformatf("table read of window %0d ended normally with WIN_DATA0 %h, expected %h, %s",
+                           index, value, window_word0[index][31:0], label));
+          staged = value;
+        end
+
+        BIST_START: begin
+          // stop a run and mark window 0 again
+          if (disturbed) begin
+            core_reset(2);
+            marker = 32'h5A00_0000 + n;
+            apb_write_check(ADDR_WIN_DATA0, marker);
+            apb_write_check(ADDR_WIN_COMMAND, 1);
+            disturbed = 0;
+          end
+          pulsed_access(1, ADDR_BIST_CONTROL, 1, start, widths[n % 4], value, slverr);
+          apb_read(ADDR_BIST_STATUS, status);
+          if (status[17:16] != 0) begin
+            disturbed = 1;
+            if (slverr)
+              fail($sformatf("BIST start ended with slverr and BIST ran, status %h, %s", status, label));
+            else if (late)
+              fail($sformatf("BIST started after the reset that followed its request, status %h, %s", status, label));
+          end
+          else begin
+            if (!slverr && early)
+              fail($sformatf("BIST start ended normally and BIST did not run, status %h, %s", status, label));
+            apb_write_check(ADDR_WIN_COMMAND, 2);
+            apb_read(ADDR_WIN_DATA0, value);
+            if (value != marker) begin
+              disturbed = 1;
+              if (slverr)
+                fail($sformatf("BIST start ended with slverr and window 0 was overwritten, %s", label));
+            end
+          end
+        end
+      endcase
+    end
+  endtask
+
+  // Resets over the whole access and its return to idle, in clk steps for
+  // the table accesses, then pulses that end before the request at spread
+  // times.
+  task automatic run_handshake();
+    real       whole [4] = '{2.5, 15.0, 1.7, 7.1};
+    real       ahead [4] = '{4.1, 12.1, 9.3, 5.7};
+    bit [31:0] value;
+
+    // a table write, a BIST start and a table read in a long core reset leave no trace
+    apb_write_check(ADDR_WIN_INDEX, 5);
+    apb_write_check(ADDR_WIN_DATA0, 32'h0BAD_0005);
+    fork
+      begin
+        #(0.3 * period_ns);
+        core_pulse(300);
+      end
+      begin
+        clocks(40);
+        apb_expect_error(1, ADDR_WIN_COMMAND, 1);
+        apb_expect_error(1, ADDR_BIST_CONTROL, 1);
+        apb_expect_error(1, ADDR_WIN_COMMAND, 2);
+        apb_read(ADDR_WIN_DATA0, value);
+        if (value != 32'h0BAD_0005)
+          fail($sformatf("WIN_DATA0 %h after a table read in core reset", value));
+      end
+    join
+    clocks(40);
+    apb_read(ADDR_BIST_STATUS, value);
+    if (value[17:16] != 0)
+      fail($sformatf("BIST started by a write in core reset, status %h", value));
+    apb_write_check(ADDR_WIN_COMMAND, 2);
+    apb_read(ADDR_WIN_DATA0, value);
+    if (value != window_word0[5][31:0])
+      fail($sformatf("window 5 base %h after a table write in core reset", value));
+
+    sweep_reset(TABLE_WRITE,   -9.8, 60.2, 1.0, whole);
+    sweep_reset(TABLE_WRITE,   -9.7, -1.7, 1.0, ahead);
+    sweep_reset(TABLE_READ,    -9.8, 60.2, 1.0, whole);
+    sweep_reset(CONTROL_WRITE, -9.8, 60.2, 2.0, whole);
+    sweep_reset(CONTROL_WRITE, -9.7, -1.7, 1.0, ahead);
+    sweep_reset(CONTROL_READ,  -9.8, 60.2, 2.0, whole);
+    sweep_reset(BIST_START,    -9.8, 60.2, 2.0, whole);
+    sweep_reset(BIST_START,    -9.7, -1.7, 1.0, ahead);
+
+    // traffic after the sweep, on window 0 as loaded at start
+    core_reset(2);
+    write_window(0, 48'h1000_0000_0000, 16'h100, 25'h100_0000, 4'hF);
+    set_enable(1);
+    for (int n = 0; n < 4; n++)
+      send(0, n % 3, 0, 0, 0, 64 * (n + 1), 1024 * n, 4096 * n);
+    send_marker(0, 0);
+    drain(2000);
+  endtask
+
   task automatic run_bist();
     bit [31:0] value;
     bit [31:0] high;
@@ -1531,6 +1804,7 @@ module dce_tb;
       end
       sram_fault_pkg::fault_on = 0;
     end
+    run_bist_enable();
 
     // commands refused until enable
     apb_read(ADDR_STATUS, value);
@@ -1546,6 +1820,53 @@ module dce_tb;
     send_marker(3, 0);
     random_traffic(10, 300);
     drain(100000);
+  endtask
+
+  // A CONTROL write while BIST runs ends with slverr, and no lane takes a
+  // beat before BIST is done.
+  task automatic run_bist_enable();
+    bit [31:0] value;
+    bit        slverr;
+    bit        watching;
+    int        taken;
+    int        open_cycles;
+    int        waited;
+    apb_write_check(ADDR_BIST_CONTROL, 1);
+    apb_access(1, ADDR_CONTROL, 1, value, slverr);
+    if (!slverr)
+      fail("CONTROL write while BIST runs ended without slverr");
+    taken = accepted[0];
+    send(0, 0, 0, 0, 0, 64, 0, 0);
+
+    open_cycles = 0;
+    watching    = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (cmd_ready != 0)
+          open_cycles++;
+      end
+      begin
+        apb_read(ADDR_BIST_STATUS, value);
+        if (!value[17])
+          fail($sformatf("BIST not running after the CONTROL write, status %h", value));
+        waited = 0;
+        while (!value[16] && waited < 200) begin
+          apb_read(ADDR_BIST_STATUS, value);
+          waited++;
+        end
+        watching = 0;
+      end
+    join
+    if (!value[16] || value[13:0] != 14'h3FFF)
+      fail($sformatf("BIST with a CONTROL write in its run ended with status %h", value));
+    if (open_cycles != 0)
+      fail($sformatf("cmd_ready high on %0d cycles while BIST ran", open_cycles));
+    if (accepted[0] != taken)
+      fail("beat accepted while BIST ran");
+    apb_read(ADDR_CONTROL, value);
+    if (value[0])
+      fail("enable set by a CONTROL write while BIST ran");
   endtask
 
   task automatic run_window();
@@ -1681,16 +2002,17 @@ module dce_tb;
       fail("enable not set");
 
     case (test_name)
-      "latency":  run_latency();
-      "workload": run_workload();
-      "ordering": run_ordering();
-      "bursts":   run_bursts();
-      "rejects":  run_rejects();
-      "resets":   run_resets();
-      "bist":     run_bist();
-      "window":   run_window();
-      "tagwrap":  run_tagwrap();
-      default:    fail({"unknown test ", test_name});
+      "latency":   run_latency();
+      "workload":  run_workload();
+      "ordering":  run_ordering();
+      "bursts":    run_bursts();
+      "rejects":   run_rejects();
+      "resets":    run_resets();
+      "handshake": run_handshake();
+      "bist":      run_bist();
+      "window":    run_window();
+      "tagwrap":   run_tagwrap();
+      default:     fail({"unknown test ", test_name});
     endcase
 
     if (errors == 0)
