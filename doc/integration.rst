@@ -257,8 +257,7 @@ Group  Chains     Clock          Length         Chained flops
 3      12 to 15   ``scan_clk3``  1,029 to 1,030 4,117
 ====== ========== ============== ============== =============
 
-A load takes 1,030 shift cycles, or 10.3 us at 100 MHz. Chain 2 ends on the ``apb_rdata[28]``
-register, which also drives ``scan_out[2]``. The test pins and their settings in each mode are given
+A load takes 1,030 shift cycles, or 10.3 us at 100 MHz. The test pins and their settings in each mode are given
 in the table below.
 
 ================================ ======== ======== ============ ======================================

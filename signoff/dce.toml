@@ -187,10 +187,3 @@ reason = "held by the APB side from request until acknowledge; the core side loa
 scheme = "qualified"
 from   = ["response_word0", "u_apb.response_word1", "response_window", "response_error", "response_rdata"]
 reason = "held by the core side from acknowledge until request falls, through a core reset too; the APB side loads them on the synchronized acknowledge"
-
-# Chain 2 ends on an APB register, whose output drives scan_out[2] directly.
-[[crossing]]
-scheme = "other"
-from   = ["apb_rdata[28]"]
-to     = ["scan_out[2]"]
-reason = "chain end; scan_out is read only in shift, where both domains run on scan_clk0"
