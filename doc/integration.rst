@@ -11,8 +11,8 @@ the north long edge, the host DMA and network transmit fabrics on the south long
 test on the west edge. Copies share no signal, and each has its own APB window, fabric ports and
 BIST.
 
-The block is signed off at level ``dce`` (release 1.2, run rel5, SIGNOFF PASS). Figures marked run
-rel5 come from that run and its whole sign-off run; figures marked run rel2 are release 1.1's.
+The block is signed off at level ``dce`` (release 1.3, run rel6). Figures marked run rel6 come
+from that run and its whole sign-off run; figures marked run rel5 or rel2 are release 1.2's or 1.1's.
 
 2. Views
 ========
@@ -44,8 +44,8 @@ tables, so the chip must not derate ``dce`` again. Each model is checked against
 same database at every corner (``model_check.rpt``, tolerance 5 ps). On each interface (north, south,
 APB and scan) the check takes the inputs with the smallest and the largest setup and hold
 requirement and the outputs with the smallest and the largest latest and earliest arrival, and it
-compares the clock insertion delays. On run rel5 every compared figure was within 2.9 ps, on run
-rel3 within 3.0 ps, and on run rel2's database, with the view scripts run again in a scratch folder,
+compares the clock insertion delays. On run rel6 every compared figure was within 2.7 ps, on run
+rel5 within 2.9 ps, on run rel3 within 3.0 ps, and on run rel2's database, with the view scripts run again in a scratch folder,
 within 3.5 ps.
 ``rst_n``, ``presetn`` and ``scan_in[3]`` are not compared. Their worst paths are bounded by
 ``set_max_delay -ignore_clock_latency``, and ``write_timing_model`` folds the capture clock's
@@ -58,7 +58,7 @@ netlist as clock references, so it serves flat timing of the chip with the netli
 the models.
 
 The corners are given in the table below. The kit has one set of extraction rules, so the three SPEF
-files carry the same parasitics (111.4 pF of wire capacitance at every corner, run rel5).
+files carry the same parasitics (115.2 pF of wire capacitance at every corner, run rel6).
 
 ======== ======== ============ ========================================================
 Corner   Supply   Temperature  Libraries
@@ -77,8 +77,8 @@ models is an estimate. The SRAM views ask 50 ps of setup and hold on every input
 =======
 
 The pins are placed by edge as the table below shows. North and south pins are on M5 and west pins
-on M4. The spans are the pin centres along the edge in run rel5, measured from the lower left
-corner of the die; they are the same as run rel2's.
+on M4. The spans are the pin centres along the edge in run rel6, measured from the lower left
+corner of the die; they are the same as run rel2's and rel5's.
 
 ======= ============================================================== ===== ====================
 Edge    Pins                                                           Layer Span (um)
@@ -134,31 +134,31 @@ Clock                           Period                       Waveform (ns)      
 =============================== ============================ ===================== ===========
 
 The mean clock arrival at the block's registers, measured from the clock pin, is given in the table
-below (run rel5, sign-off on extracted parasitics).
+below (run rel6, sign-off on extracted parasitics).
 
 ============== ======== ======== ========
 Clock          SS       TT       FF
 ============== ======== ======== ========
-``clk``        487 ps   337 ps   253 ps
-``pclk``       229 ps   157 ps   116 ps
-``scan_clk0``  438 ps   308 ps   236 ps
-``scan_clk1``  495 ps   352 ps   272 ps
-``scan_clk2``  507 ps   361 ps   279 ps
-``scan_clk3``  536 ps   377 ps   289 ps
+``clk``        512 ps   353 ps   265 ps
+``pclk``       246 ps   166 ps   121 ps
+``scan_clk0``  480 ps   339 ps   261 ps
+``scan_clk1``  460 ps   327 ps   253 ps
+``scan_clk2``  582 ps   416 ps   322 ps
+``scan_clk3``  566 ps   397 ps   303 ps
 ============== ======== ======== ========
 
 The chip must balance the registers that face the block (handler cores and fabric ports) to the
-block's mean register arrival, which is the ``clk`` pin plus about 490 ps at SS, and not to the pin.
-Balanced to the pin, the block's outputs would lose about 490 ps of setup and its inputs about
-490 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
-section 3 hold at every port, and run rel5 meets it. ``clk`` feeds four group trees through their
+block's mean register arrival, which is the ``clk`` pin plus about 510 ps at SS, and not to the pin.
+Balanced to the pin, the block's outputs would lose about 510 ps of setup and its inputs about
+510 ps of hold. Sign-off keeps the port registers within 50 ps of the mean, so that the budgets of
+section 3 hold at every port, and run rel6 meets it (41.0 ps at most). ``clk`` feeds four group trees through their
 clock muxes beside the pin, and the eco stage trims the group roots after routing. Their means are
-within 20 ps (520.5 to 531.1 ps at SS with the 5% late derate, 10.6 ps apart, run rel5).
+within 20 ps (544.8 to 562.9 ps at SS with the 5% late derate, 18.1 ps apart, run rel6).
 
 The shift waveforms are given in the table below. The four shift clocks must reach the pins of every
 copy at 100 MHz with their offsets of 2.5 ns kept, because the package and grid are sized for one
-group's edge at a time and not for a full-chip shift edge. The group trees add 438 to 536 ps at SS
-(run rel5), so every edge still falls inside its own slot at the registers. Where copies share
+group's edge at a time and not for a full-chip shift edge. The group trees add 460 to 582 ps at SS
+(run rel6), so every edge still falls inside its own slot at the registers. Where copies share
 shift clocks, the chip staggers the copies so that its own shift IR limit holds.
 
 ======== ========== ========== =============
@@ -206,7 +206,7 @@ The grid is fed from a bump array on a 50 um grid centred on the die, in two row
 height plus and minus 25 um. VDD and VSS alternate in a checkerboard, with a 16 um pad each. M8 and
 M9 carry the grid from the bumps to the M7 mesh, and the supply pins are full-height M9 straps
 1.6 um wide at a 10 um pitch for each net. The IR sources are the M9 points under each pad. The
-pad centres are given in the table below in um from the lower left corner of the die (run rel5).
+pad centres are given in the table below in um from the lower left corner of the die (run rel6).
 
 ========= ========= ========= ========= ========= ========= =========
 Row       x 32.248  x 82.248  x 132.248 x 182.248 x 232.248 x 282.248
@@ -225,18 +225,18 @@ at 1.5 mW and each single-port SRAM at 2.5 mW. The SRAM figures are estimates.
 
 The measured figures are given in the table below. The supplies are ideal at the sources, ten
 points along each M9 strap of the pad's net under each pad, and the drop is taken against 0.63 V
-at SS. Run rel5 was read over the workload's sustained section at peak load, and its shift figure
+at SS. Run rel6 was read over the workload's sustained section at peak load, and its shift figure
 with the same sources.
 
 =================== ========== ================ ============================================
 Figure              VDD        VSS              Note
 =================== ========== ================ ============================================
-functional IR drop  1.57%      1.78%, 11.2 mV   estimate, 44.9 mW, limit 2.4% (run rel5)
-shift IR drop       0.55%      0.57%            limit 3%, group 3 with 2,059 of 4,117 scan
-                                                cells toggling, 10.4 mA (run rel5)
+functional IR drop  1.55%      1.79%, 11.3 mV   estimate, 45.2 mW, limit 2.4% (run rel6)
+shift IR drop       0.50%      0.65%            limit 3%, group 3 with 2,067 of 4,133 scan
+                                                cells toggling, 10.4 mA (run rel6)
 =================== ========== ================ ============================================
 
-The block's 44.9 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
+The block's 45.2 mW contain 24.9 mW of SRAM power, counted from the specified estimates, so the
 power figure and the functional IR drop are estimates.
 
 7. Scan
@@ -246,18 +246,18 @@ Every functional flop is a scan flop, and the flops form 16 chains in four group
 from ``scan_in[c]`` to ``scan_out[c]`` in group ``c/4`` and shifts on ``scan_clk[c/4]``. No chain
 leaves its group, and the four reset synchronizer flops are off the chains. In ``test_mode`` the
 pclk domain runs on ``scan_clk0``. Scan shift leaves the window table undefined, so software loads it
-again before it sets the enable bit. The chains are given in the table below (run rel5, the same as run rel2's).
+again before it sets the enable bit. The chains are given in the table below (run rel6).
 
 ====== ========== ============== ============== =============
 Group  Chains     Clock          Length         Chained flops
 ====== ========== ============== ============== =============
-0      0 to 3     ``scan_clk0``  838            3,352
-1      4 to 7     ``scan_clk1``  931 to 932     3,727
-2      8 to 11    ``scan_clk2``  858 to 859     3,434
-3      12 to 15   ``scan_clk3``  1,029 to 1,030 4,117
+0      0 to 3     ``scan_clk0``  840 to 841     3,363
+1      4 to 7     ``scan_clk1``  935 to 936     3,743
+2      8 to 11    ``scan_clk2``  862 to 863     3,450
+3      12 to 15   ``scan_clk3``  1,033 to 1,034 4,133
 ====== ========== ============== ============== =============
 
-A load takes 1,030 shift cycles, or 10.3 us at 100 MHz. The test pins and their settings in each mode are given
+A load takes 1,034 shift cycles, or 10.3 us at 100 MHz. The test pins and their settings in each mode are given
 in the table below.
 
 ================================ ======== ======== ============ ======================================

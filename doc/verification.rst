@@ -20,11 +20,15 @@ latency    uncontended first-burst latency, a port held at ready low, exact even
 workload   sustained traffic on all handlers with completions after 32 cycles (burst rate),
            then each handler's tracker depth of commands alone, each within 10 cycles; the
            sustained section is the power window at peak load
-ordering   overlap and fence rules within a handler, free order across handlers
+ordering   overlap and fence rules within a handler, free order across handlers, commands of
+           length 0 against held commands whose ranges hold their offset
 bursts     256-byte and 4 KB cuts of the target and scratchpad addresses
 rejects    window, bounds and opcode rejects, register errors, an APB access in test_mode
 resets     each reset alone at random phases, an access in the first cycle after it ends
-bist       BIST on every SRAM, signatures against the model, a planted SRAM fault
+handshake  a core reset pulse swept over APB core accesses (CONTROL, WIN_COMMAND write and read,
+           BIST start), each ending with slverr and no trace or normally and performed once
+bist       BIST on every SRAM, signatures against the model, a planted SRAM fault, a CONTROL
+           write while BIST runs
 window     window table loads through APB between commands that use the table
 tagwrap    one tag held per bank while the tag ring wraps
 ========== ====================================================================================
@@ -36,7 +40,7 @@ The sign-off mutant run catches 29 of 30 mutants of all logic and 18 of 20 of th
 Three survive. The argument for each, from reading the RTL, is given below. None was proved by a
 tool, and no test was written for them.
 
-- Mutant 2 loads the BIST address register in every sequencer state, where the RTL holds it in
+- Mutant 4 loads the BIST address register in every sequencer state, where the RTL holds it in
   IDLE, DRAIN and FINISHED. The next address is 0 in those states, and the sequencer never reads
   the register back. Read and write strobes follow only states that load the same address in both
   versions, so the collars see a different address only while their SRAM is idle. No pin can
@@ -53,7 +57,7 @@ tool, and no test was written for them.
 3. Netlist simulations
 ======================
 
-Sign-off runs the same nine runs on the synthesized and the final netlists, which includes the
+Sign-off runs the same ten runs on the synthesized and the final netlists, which includes the
 BIST run with its signature checks. Two short simulations of the project's own run on the final
 netlist in Icarus Verilog. ``scripts/scan_shift.py`` shifts a random pattern through all 16
 chains, each group on its own staggered shift clock, and compares every bit at ``scan_out``.
@@ -63,16 +67,15 @@ afterwards.
 4. Results
 ==========
 
-The figures of the latest whole sign-off run (run rel5, commit cdbb001, release 1.2, SIGNOFF PASS;
-every figure below equals release 1.1's, run rel2) are given in
+The figures of the latest whole sign-off run (run rel6, release 1.3, commit 8169c76) are given in
 the table below. The bench, mutant and coverage figures are sign-off's, on the RTL, and the netlist runs pass
 on both netlists.
 
 =================================== ==========================================================
-Figure                              Run rel5
+Figure                              Run rel6
 =================================== ==========================================================
-Bench runs, RTL                     17 of 17 items pass
-Gate-level runs, both netlists      18 of 18 items pass, BIST signatures included
+Bench runs, RTL                     18 of 18 items pass
+Gate-level runs, both netlists      20 of 20 items pass, BIST signatures included
 Burst rate, sustained 2,000 cycles  100.0%
 First-burst latency                 8 cycles (limit 10)
 Stalled port latency                8 cycles on each port
@@ -87,6 +90,6 @@ Four-state reset, final netlist     pass, 20 control outputs known
 
 The sign-off run notes that no bench run toggles the four shift clocks, so shift mode is
 exercised only by ``scripts/scan_shift.py``. Equivalence was compared with scan_en and test_mode
-held at 0, and one of its 46,291 compare points (``u_splitter.command_entry[3]``) rests on 20,000
+held at 0, and one of its 46,474 compare points (``u_splitter.command_entry[3]``) rests on 20,000
 random cycles rather than a proof.
 
