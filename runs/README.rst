@@ -80,6 +80,15 @@ rel5        final   +5.6 ps   0.0 ns    +3.5 ps   0        not run   not read
 rel5        signoff +5.6 ps   0.0 ns    +3.5 ps   0        0 (drc)   12,343 um2
 eco6        eco     -33.4 ps  -0.43 ns  +8.4 ps   0        0 (DRT)   not read
 eco6        final   0.0 ps    0.0 ns    +3.6 ps   0        not run   not read
+rel6        repair  -13.6 ps  -0.43 ns  not run   not run  not run   not read
+rel6        cts     -67.0 ps  -0.36 ns  -0.8 ps   not run  not run   not read
+rel6        hold    not run   not run   -2.7 ps   not run  not run   not read
+rel6        groute  -83.8 ps  -0.99 ns  -21.8 ps  0        not run   not read
+rel6        grepair 0.0 ps    0.0 ns    -4.8 ps   0        not run   not read
+rel6        route   not read  not read  not read  0        0 (DRT)   not read
+rel6        eco     -55.1 ps  -0.51 ns  +8.8 ps   0        0 (DRT)   not read
+rel6        final   0.0 ps    0.0 ns    +2.2 ps   0        not run   not read
+rel6        signoff +6.7 ps   0.0 ns    +2.2 ps   0        0 (drc)   12,547 um2
 =========== ======= ========= ========= ========= ======== ========= ==========
 
 Run place_first was at 8 tracker entries and the others at 6. Hold on the me4 rows is at the FF
@@ -130,4 +139,11 @@ beside the locked limits, on an empty build folder, and run to its end (release 
 time), so its rows up to the detailed route are not repeated. Its report excerpts are in ``reports_rel5.rst`` and equal rel4's apart from the run's
 name and commit. Run eco6 is the eco stage that keeps every unchanged wire and routes the changed
 nets, then the finish stage, in a scratch folder on rel5's routed database (``eco_rel5.rst``); its
-final row is the finish stage's report, where 0.0 ps means no setup violation.
+final row is the finish stage's report, where 0.0 ps means no setup violation. Run rel6 is ``make
+signoff`` at 12 threads in a fresh clone of 5d0e47c beside the locked limits, on an empty build
+folder, with the four RTL repairs of f2e23c6 and the eco stage that keeps unchanged wires
+(``signoff_rel6.rst``). Its hold row is the shift repair's estimate at FF, its groute rows are the
+global route before and after its repair, and its eco row is the eco stage's report after three
+restarts of its route on pins without access points. Its first sign-off run failed crossings alone
+on a waiver that matched nothing; the signoff row is the second start at 8169c76, with no stage
+run again, and its hold figure is at FF in every mode.
