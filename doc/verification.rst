@@ -40,7 +40,8 @@ The sign-off mutant run catches 29 of 30 mutants of all logic and 18 of 20 of th
 Three survive. The argument for each, from reading the RTL, is given below. None was proved by a
 tool, and no test was written for them.
 
-- Mutant 4 loads the BIST address register in every sequencer state, where the RTL holds it in
+- Mutant 4, which by its description is the mutant that release 1.2 numbered 2, loads the BIST
+  address register in every sequencer state, where the RTL holds it in
   IDLE, DRAIN and FINISHED. The next address is 0 in those states, and the sequencer never reads
   the register back. Read and write strobes follow only states that load the same address in both
   versions, so the collars see a different address only while their SRAM is idle. No pin can

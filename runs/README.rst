@@ -142,7 +142,7 @@ nets, then the finish stage, in a scratch folder on rel5's routed database (``ec
 final row is the finish stage's report, where 0.0 ps means no setup violation. Run rel6 is ``make
 signoff`` at 12 threads in a fresh clone of 5d0e47c beside the locked limits, on an empty build
 folder, with the four RTL repairs of f2e23c6 and the eco stage that keeps unchanged wires
-(``signoff_rel6.rst``). Its hold row is the shift repair's estimate at FF, its groute rows are the
+(``signoff_rel6.rst``). Its hold row is the worst hold slack after the shift repair over both corners loaded, its groute rows are the
 global route before and after its repair, and its eco row is the eco stage's report after three
 restarts of its route on pins without access points. Its first sign-off run failed crossings alone
 on a waiver that matched nothing; the signoff row is the second start at 8169c76, with no stage

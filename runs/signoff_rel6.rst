@@ -47,7 +47,7 @@ cts               12.7 min  group trees
 hold              1.6 min   shift hold repair after the tree
 groute            14.8 min  no overflow
 route             36.3 min  0 router violations
-eco               64.4 min  618 nets changed, 621 routed, 52 others routed again, 0 violations
+eco               64.4 min  618 nets changed, 621 routed, at least 52 others again, 0 violations
 finish            6.1 min   187 cells to SLVT in 1 round, 37 flops and gates
 ================= ========= ==============================================================
 
@@ -68,8 +68,8 @@ a miss against 54% within one point that ``signoff/pending`` lists. The eco stag
                                          u_window.lookup_scratchpad\[5\]$_DFFE_PP_/SE,
                                          u_scoreboard.u_ntx_bank1_collar.expected\[8\]$_SDFF_PP0_/SE
 
-The route step stopped three times on a pin without access points (DRT-1231), each on a net that
-the repair had not changed. Each time the unwire step removed that net's wire and the route started
+The route step stopped three times on a pin without access points (DRT-1231), each on a net outside
+the 618 that the repair changed, since 621 nets were routed as nets without wires. Each time the unwire step removed that net's wire and the route started
 again, so the stage used all three restarts that it allows and took 64 minutes against 53 for the
 full reroute of run rel5. The finish stage's log reads:
 

@@ -126,10 +126,11 @@ point (`scripts/check_floorplan.tcl`, which prints the miss while `signoff/pendi
 fails without the row). The outline is locked and stays.
 
 The eco stage keeps every unchanged wire: the router routes the nets without wires first and then
-works around the violations, which routes some unchanged neighbours again (52 on run rel6). Where it
+works around the violations, which routes some unchanged neighbours again (at least 52 on run rel6, counted by wire length and
+segment count). Where it
 stops on a pin without access points (DRT-1231), that pin's net loses its wire and the route starts
-again, up to three times. On run rel6 it stopped three times, each on a net that the repair had not
-changed, so a fourth stop would have failed the stage, and the stage took 64 min against 53 for the
+again, up to three times. On run rel6 it stopped three times, each on a net outside the 618 that the
+repair changed (it routed 621), so a fourth stop would have failed the stage, and the stage took 64 min against 53 for the
 full reroute of release 1.2 (`runs/signoff_rel6.rst`, `runs/eco_rel5.rst`).
 
 Known weaknesses: mutants 4 and 106 survive and are argued equivalent, and mutant 90 survives
