@@ -158,10 +158,12 @@ after its beat. Let edge e be
 the first edge after which the marker flag is set and the count is zero. The event register is
 loaded on edge e + 1, so ``evt_valid[i]`` is high for the one cycle after that edge with
 ``evt_done[4i+k]`` for counter ``k`` and ``evt_error[4i+k]`` equal to its error flag. A command on
-the same counter that leaves the input register in the cycle after edge e holds the event back. The event clears the marker and error flags. Several
-counters of one handler can post in the same cycle, and the ``evt_done`` and ``evt_error`` bits of
-counters that post no event are 0. Without a marker no event is posted. Software reuses a counter
-only after its event, and a second marker on a counter is sent only after the first one's event.
+the same counter that leaves the input register in the cycle after edge e holds the event back.
+The event clears the marker and error flags. Several counters of one handler can post in the same
+cycle, and while ``evt_valid[i]`` is high the ``evt_done`` and ``evt_error`` bits of handler i's
+counters that post no event are 0; while it is low all of them are free. Without a marker no event
+is posted. Software reuses a counter only after its event, and a second marker on a counter is sent
+only after the first one's event.
 
 7. Registers
 ============

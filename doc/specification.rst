@@ -75,8 +75,9 @@ Each lane holds the tracker entries of its own handler. An entry is allocated at
 the command's completion or by a window reject. A head is granted only if an entry is free, it
 overlaps no valid entry, and, for a fence, no entry is valid. Two commands overlap when they name the
 same window and their target ranges intersect, or when their scratchpad ranges intersect in any
-window. A range of length 0 is empty and intersects nothing, so a command of length 0 waits for no
-entry and holds none back until its reject. Ranges are compared with their carry bit, and the window stage rejects a scratchpad range
+window. A range of length 0 is empty and intersects nothing, so a command of length 0 overlaps no
+entry and an entry of length 0 overlaps no later command; the fence rule applies to it as to any
+command. Ranges are compared with their carry bit, and the window stage rejects a scratchpad range
 past 16 KB, so no range wraps. The check of the next command compares against every valid entry and
 the current head, because the head is always inserted before the next command can be granted. A
 freed entry is seen one cycle later. Up to three frees per cycle (two completions and one reject)
@@ -384,7 +385,7 @@ No  Subject                        Decision
                                    round again. A slow completion holds only its own tag.
 5   APB handshake after core reset The core side answers every request, in reset too, and needs the
                                    synchronized request low before it accepts a new one. A request
-                                   that it has not performed when the core reset comes ends with
+                                   that it sees in reset, or had taken but not performed, ends with
                                    ``apb_slverr`` (section 10).
 === ============================== ===================================================================
 
