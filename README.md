@@ -88,7 +88,7 @@ rel5).
 | First-burst latency | at most 10 cycles | 8 cycles | rel6, 8169c76, sign-off |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 | rel6, 8169c76, sign-off |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | rel6, 8169c76, sign-off |
-| Global route | no overflow | 0 overflows; 0.0 ps WNS after its repair | rel6, 8169c76, groute stage |
+| Global route | no overflow | 0 overflows; no setup violation after its repair (`report_wns` 0.0 ps, which reads 0 for any positive slack) | rel6, 8169c76, groute stage |
 | Detailed route | no violation | 0 router violations in the route and eco stages, DRC clean beyond stock rules | rel6, 8169c76, sign-off |
 | Functional IR drop | 2.4% at peak | VDD 1.55%, VSS 1.79% (11.3 mV) at 45.16 mW in the sustained window (estimate: SRAM power is the specification's) | rel6, 8169c76, sign-off |
 | Shift IR drop | 3% | VDD 0.50%, VSS 0.65% | rel6, 8169c76, `scripts/shift_ir.tcl` |
@@ -147,7 +147,9 @@ just before a core reset from one never performed, since the reset clears the en
 checks only `WIN_DATA0` after a table read. The model check does not compare `rst_n`, `presetn`
 and `scan_in[3]`, whose max-delay bounds the models cannot carry (`doc/integration.rst`). The
 region of a spare group is read from its name, and the check does not test it against the group's
-place.
+place. The specification holds a fence of length 0 to the fence rule, but no bench run holds one
+behind an entry: a command of length 0 is rejected and never issued, so the bench's order check
+never sees it wait, and the rule was read in `rtl/dce_lane.sv` only.
 
 ## Hand-off views
 
